@@ -1,0 +1,194 @@
+.. ------------------------------------------------------------------
+.. design_review.rst
+.. Design review findings and their coverage
+.. ------------------------------------------------------------------
+
+====================================
+Visibility Predictor Design Review
+====================================
+
+The design definition of the visibility predictor was reviewed before any
+design work, by working concrete cases through it and recomputing its budgets.
+Findings R1 to R11 came from that review, and C1 to C4 from the same review of
+later changes to the architecture. R12 to R14 were found while the figures of
+the Visibility Predictor Specification were derived. Each finding is listed
+below with its failing case, the fix now in the specification, and the test or
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 30 7 23 18
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - Source exponent and source flags could not reach the engines
+     - The broadcast carried only the 96-bit matrix. With one exponent register
+       per engine, the next source's words arrive about 30 cycles into the
+       current source, so baselines 15 to 123 were scaled by the wrong
+       exponent.
+     - high
+     - Each word carries a tag with station, kind, exponent and source flags.
+       The engine stores it in the spare bits of the second station-table
+       macro and reads the exponent with JC_p.
+     - ``bench run test=exponents`` (a different exponent on every source)
+   * - R2
+     - Term and accumulator overflow
+     - With every component at -2048 one term element is 2^24, which needs 26
+       signed bits and wraps to 0 in 24. Eight half-scale sources at one
+       exponent wrap a 24-bit accumulator. Jones products need 26 bits before
+       they return to 12.
+     - medium
+     - Terms are kept at 26 bits, shifted by the exponent with rounding and
+       added with ``sat24``, which sets a sticky flag readable on the ring.
+       Jones products round and saturate to 12 bits.
+     - ``bench run test=full_scale``, ``bench run test=sources_256``
+   * - R3
+     - A snapshot of no sources drained stale data
+     - With 3 sources in one snapshot and none in the next, no first-source
+       write cleared the accumulators, so the drain sent the earlier snapshot
+       again, or SRAM contents after reset.
+     - medium
+     - A snapshot of zero sources is legal. A marker on the broadcast makes
+       every engine drain zeros.
+     - ``bench run test=empty`` (3, 0, then 1 source)
+   * - R4
+     - Credits lost or doubled around a core reset
+     - Credits were granted as soon as the synchronizer released, so a sender
+       one register slower missed the first grant and deadlocked. A core reset
+       with 3 credits left at the sender gave it 11 for 8 FIFO entries.
+     - medium
+     - Credits are granted at a fixed cycle after ``core_rst_n`` rises. The
+       sender shares ``core_rst_n`` and starts at zero.
+     - ``bench run test=core_reset`` (mid-load, minimum length, sender that
+       checks its credit count)
+   * - R5
+     - Bilinear read wrapped at the grid edge, and a weight of 1.0 could not be
+       represented
+     - At u = 15.5 point i + 1 addressed column 0, the far side of the beam. At
+       an exact grid point the weight 1.0 became -2048 in a signed 12-bit
+       fraction.
+     - low
+     - Cell index clamped to 14, so the last cell reaches fraction 1.0. Weights
+       are unsigned 1.4 values.
+     - ``bench run test=grid_edges`` (u and v of 0, 15, and 15 less one step)
+   * - R6
+     - Clock gating and scan
+     - Yosys converted none of 8 flops that had a synchronous reset and an
+       enable, so gating reached only registers without reset. It tied each
+       gate's SE low, so a closed gate stopped its chain in shift.
+     - medium
+     - Datapath registers carry no reset and take the gates. The scan script
+       connects every SE pin to ``scan_en``. The four-state reset simulation
+       also runs on the netlist.
+     - Scan shift simulation through every chain with the functional enables
+       low; ``scripts/reset_xcheck.py`` on the netlist
+   * - R7
+     - The west strip was cut off from the rest of the top
+     - A full-height Jones unit left only 2 um margins without rows between the
+       west strip and the spine. Clock, reset, control and scan crossed more
+       than 80 um with no place for a buffer.
+     - medium
+     - An 8.1 um south strip runs under the Jones unit and the south engines
+       and joins the west strip to the spine. The clock root stands in it at
+       the mid-south pin.
+     - ``scripts/check_floorplan.py`` in CI (regions, pin sides), layout
+       picture
+   * - R8
+     - Partition budgets left no room for skew or OCV at the fast corner
+     - 355 ps outside and 534 ps inside used the whole period with an input
+       minimum of 0. A launch 50 ps early, a capture 50 ps late and 25 ps of
+       OCV gave about -35 ps of flat hold on every broadcast and drain bit.
+     - medium
+     - Partition input minimum of -70 ps, so the partition repairs hold on its
+       inputs. The top repairs hold on partition outputs against their
+       fast-corner views.
+     - Flat timing at FF with extracted parasitics across both levels
+   * - R9
+     - Macro clock pins far from the logic and not balanced
+     - The ``fakeram_256x128`` clock pin lies 0.4 um below its top edge. Placed
+       N on the Jones unit's north edge it was over 80 um from the logic band,
+       with 50 to 130 ps of unbalanced latency and up to 295 ps of slew.
+     - medium
+     - Macros on a north edge are placed FS or S so that their pins face the
+       logic. Macro clock pins are balanced with the registers and listed in
+       the latency table.
+     - ``scripts/measure_latency.py`` (latency table with every macro clock
+       pin), flat skew across both levels
+   * - R10
+     - Power estimate about half of what the macro views give
+     - The kit's macro Liberty charges 1.345 pJ per clock edge on each clock
+       pin, about 6 mW for a two-port macro against the 2.5 mW stated for the
+       drop.
+     - medium
+     - The stated macro power sets the drop. Sign-off power adds the Liberty
+       clock energy. Every macro figure is marked as an estimate.
+     - ``signoff`` power and IR at each level, with the source of each macro
+       figure recorded
+   * - R11
+     - Engine outline missed 54% and was not a whole number of rows
+     - 110 x 75 um gave 51.7% and 277.8 rows.
+     - low
+     - 110 x 71.82 um, 266 rows, 54.0%, recomputed from the synthesized size.
+     - ``scripts/check_floorplan.py`` in CI (utilization)
+   * - R12
+     - North pins did not fit above the west strip
+     - The 128 north pins need 12.3 um at two M5 tracks per pin, and the
+       margin and west strip give 11 um.
+     - low
+     - North pins are placed at one M5 track pitch (6.1 um in all).
+     - ``scripts/check_floorplan.py`` in CI (pin sides)
+   * - R13
+     - Jones unit outline and die width did not add up
+     - 85.9 x 162.5 um is 601.85 rows. The widths from west to east summed to
+       346.9 um, short of the 349.28 um that a 2:1 die of 174.64 um height
+       needs.
+     - low
+     - Jones unit 85.86 x 162.54 um (602 rows, set by the vertical stack). The
+       east end takes the remaining 8.42 um.
+     - ``scripts/check_floorplan.py`` in CI (utilization, outline)
+   * - R14
+     - Rounding constant wider than the term for large exponents
+     - For e of 27 to 31 the constant 2^(e-1) does not fit the 26 bits of T.
+       Truncated, it leaves a negative term at -1 instead of 0.
+     - low
+     - The shift is defined at full precision, so every term is 0 for e of 26
+       or more.
+     - ``bench run test=exponents`` (exponents 25 to 31 with negative terms)
+   * - C1
+     - An empty snapshot had no buffer accounting
+     - Markers were sent without a credit while the engines still released a
+       buffer for them, so after an empty snapshot the Jones unit counted more
+       credits than free buffers and overwrote a buffer in use.
+     - medium
+     - One marker word with the empty flag takes one credit, and every engine
+       releases its buffer exactly once.
+     - ``bench run test=empty`` (several empty snapshots, then one of at least
+       four sources)
+   * - C2
+     - A core reset during the drain misaligned the receiver
+     - A receiver on its own reset kept the beats of the discarded snapshot and
+       took the next snapshot's first beats as their continuation.
+     - medium
+     - The receiver shares ``core_rst_n`` and discards the partial snapshot.
+     - ``bench run test=drain_reset``
+   * - C3
+     - Back-to-back ring accesses were lost
+     - A second CONTROL write served while the first was still crossing into
+       ``core_clk`` was dropped without any sign to the originator.
+     - medium
+     - The second write returns BUSY and has no effect, and the originator
+       retries it.
+     - ``bench run test=ring_access`` (consecutive accesses)
+   * - C4
+     - Directions between 15 and 16 gave wrapped weights
+     - At u of 241 to 255 the cell index stayed at 14 with a fraction of 17 to
+       31 sixteenths, so the weight 16 - fu went negative.
+     - low
+     - The coordinate is clamped to 15.0 before the split into cell and
+       fraction.
+     - ``bench run test=grid_edges`` (15.0, the next code and the largest code)

@@ -1,0 +1,773 @@
+.. ------------------------------------------------------------------
+.. specification.rst
+.. Visibility predictor datasheet
+.. ------------------------------------------------------------------
+
+===================================
+Visibility Predictor Specification
+===================================
+
+The visibility predictor forms the model visibilities of a 32-station radio
+telescope for one frequency sub-band of the calibration ASIC. For every
+snapshot it takes up to 256 sources with their coherency matrices, the beam
+grids of two station classes and the gains of 32 stations in four calibration
+clusters, and it returns the visibility of each of the 496 baselines. The block
+is built in ASAP7 for ``core_clk`` at 1.125 GHz (888.9 ps at SS). The top level
+``visibility_predictor`` holds one ``jones_unit`` partition (``u_jones``) and
+four copies of the ``baseline_engine`` partition (``u_engine0`` to
+``u_engine3``), each hardened separately.
+
+The ports, ring registers and the outcome of every conflict on a shared
+resource are specified in the Visibility Predictor Interface. The rules for
+the system around the block are given in the Visibility Predictor Integration
+Notes.
+
+
+1 Function and data flow
+========================
+
+A snapshot passes through three phases. The load stream first writes the
+source, beam and gain tables of the Jones unit. For each source in turn, the
+Jones unit then computes one Jones matrix and one coherency product per
+station and broadcasts them to the four engines, which multiply and accumulate
+them into their baselines. Finally the drain reads every baseline once and
+sends it out of the east port. Loading the next snapshot overlaps the last
+sources and the drain of the current one.
+
+1.1 Units
+---------
+
+The block is divided into the following units.
+
+=======================  =========  ===============================================
+Unit                     Level      Function
+=======================  =========  ===============================================
+Load unit                top        Parses the load stream, writes the Jones tables,
+                                    starts snapshots, returns credits
+Ring node                top        Register ring node in ``ring_clk`` with its
+                                    handshake into ``core_clk``
+Reset and clock root     top        Reset synchronizers, reset distribution
+                                    registers, clock entry
+Broadcast stations       top        Two register stages that carry Jones words and
+                                    tags to the engines
+Table credit tracker     top        Counts station-table buffers freed in all four
+                                    engines
+Drain                    top        Reads the engines in order through an output
+                                    FIFO to the ``vis_*`` port
+Jones unit               partition  Beam interpolation, gain, Jones matrix and
+                                    coherency product per station
+Baseline engine          partition  Station tables, complex multiply and
+                                    accumulate, accumulator tables, drain read
+=======================  =========  ===============================================
+
+Every signal that crosses between the top and a partition leaves an output
+register in the driver and enters an input register in the receiver, with only
+buffers between the two.
+
+
+2 Number formats
+================
+
+2.1 Operands and rounding
+-------------------------
+
+Every matrix in the datapath is a 2x2 complex matrix held in a 96-bit word. Its
+eight parts are 12-bit two's complement values with 11 fraction bits, packed as
+shown below with ``m00_re`` in bits [11:0].
+
+============  ==========  ============  ==========
+Bits          Part        Bits          Part
+============  ==========  ============  ==========
+[11:0]        m00_re      [59:48]       m10_re
+[23:12]       m00_im      [71:60]       m10_im
+[35:24]       m01_re      [83:72]       m11_re
+[47:36]       m01_im      [95:84]       m11_im
+============  ==========  ============  ==========
+
+This format holds the coherency matrix C, the beam points B, the gains G and the
+Jones words J and JC. Every rounding in the block adds half of the last kept
+unit and then shifts right arithmetically (round half up), written here as
+``rnd(x, s) = (x + 2^(s-1)) >>> s``. The saturating functions clamp ``sat12``
+to [-2048, 2047] and ``sat24`` to [-2^23, 2^23 - 1].
+
+2.2 Beam interpolation
+----------------------
+
+A source direction (u, v) is given in grid units as unsigned 4.4 values (8
+bits, 0 to 255 in steps of 1/16). Each coordinate is first clamped to 15.0 and
+then split into a cell index and a fraction, as follows for u (v gives j and fv
+in the same way).
+
+::
+
+   u' = min(u, 240)
+   i  = min(u' >> 4, 14)
+   fu = u' - 16 * i                       (0 to 16)
+   wu1 = fu,  wu0 = 16 - fu               (unsigned 1.4, units of 1/16)
+
+The clamp to 15.0 comes before the split because a direction between 15 and 16
+would otherwise give a fraction above 1.0. The cell index is held at 14, so a
+direction of exactly 15.0 uses cell 14 with the weight 1.0 on grid point 15,
+and no read wraps to the far side of the grid. Weights are unsigned with
+one integer bit, so 1.0 is exact.
+
+For each class c (0 or 1) the beam is interpolated from four grid points,
+separately for each real and imaginary part of the matrix.
+
+::
+
+   w00 = wu0*wv0   w10 = wu1*wv0   w01 = wu0*wv1   w11 = wu1*wv1   (units of 1/256, 0 to 256)
+   E(c) = sat12(rnd(w00*B(c,i,j) + w10*B(c,i+1,j) + w01*B(c,i,j+1) + w11*B(c,i+1,j+1), 8))
+
+Grid point (i, j) of class c lies at beam table address ``16*j + i`` within
+that class's table (section 4).
+
+2.3 Jones matrices
+------------------
+
+Station p belongs to class ``class_map[p]`` and the source to cluster k. With
+G the gain of (p, k) and E the beam of the station's class, the Jones unit
+forms two matrix products. Each element is a sum of two complex products, which
+is taken at 26 bits before it is rounded.
+
+::
+
+   J_p[r][c]  = sat12(rnd(sum over k of G[r][k] * E[k][c], 11))
+   JC_p[r][c] = sat12(rnd(sum over k of J_p[r][k] * C[k][c], 11))
+
+The Jones saturation flag is set when any ``sat12`` of sections 2.2 and 2.3
+clamps. It stays set until a clear from the ring or a core reset.
+
+2.4 Terms and accumulation
+--------------------------
+
+For baseline (p, q) with p < q, a term is ``T = JC_p x J_q^H``, so each element
+is a sum of two products of a complex number by the conjugate of another.
+
+::
+
+   T[r][c] = sum over k of JC_p[r][k] * conj(J_q[c][k])
+
+A full-scale product is 2^22, so an element of T needs 26 signed bits (a
+component of -2048 everywhere gives 2^24). T is kept at 26 bits per part
+without rounding. The 5-bit source exponent e then scales it down.
+
+::
+
+   t = T                 when e = 0
+   t = rnd(T, e)         when e > 0
+   A = sat24(t)          first source of the snapshot
+   A = sat24(A + t)      every later source
+
+The shift is exact at any width, so every term is 0 for e of 26 or more
+(the rounding constant 2^(e-1) must not be truncated to the width of T). The
+engine saturation flag is set when any ``sat24`` clamps, including that of a
+first source, and is cleared like the Jones flag. The accumulator of one
+baseline holds four complex values of 24 bits per part, 192 bits in all.
+
+2.5 Visibility words
+--------------------
+
+Each baseline leaves as two 96-bit beats. The four polarization products are
+XX = A[0][0], XY = A[0][1], YX = A[1][0] and YY = A[1][1], and each part takes
+24 bits as listed below.
+
+======  ===========  ===========  ===========  ===========
+Beat    [23:0]       [47:24]      [71:48]      [95:72]
+======  ===========  ===========  ===========  ===========
+0       XX_re        XX_im        XY_re        XY_im
+1       YX_re        YX_im        YY_re        YY_im
+======  ===========  ===========  ===========  ===========
+
+A snapshot with no sources drains zeros in every part.
+
+
+3 Baseline order
+================
+
+Baseline b (0 to 495) is the station pair (p, q) with p < q, counted in row
+order, so that b = 0 is (0, 1), b = 30 is (0, 31) and b = 31 is (1, 2). In
+closed form ``b = 31*p - p*(p-1)/2 + (q - p - 1)``. Engine e owns the 124
+baselines b = 124e to 124e + 123, known to it as local baselines 0 to 123. The
+pairs at the ends of each engine's range are listed below.
+
+========  ===========  =============  ============
+Engine    Baselines    First pair     Last pair
+========  ===========  =============  ============
+0         0 to 123     (0, 1)         (4, 10)
+1         124 to 247   (4, 11)        (9, 14)
+2         248 to 371   (9, 15)        (15, 27)
+3         372 to 495   (15, 28)       (30, 31)
+========  ===========  =============  ============
+
+The drain sends baselines 0 to 495 in this order.
+
+
+4 Load stream
+=============
+
+The load stream is a sequence of 128-bit beats, executed strictly in order. A
+command beat carries its opcode in bits [127:124], and the commands are listed
+in the following table.
+
+========  ========  ==========================================================
+Opcode    Command   Fields
+========  ========  ==========================================================
+4'h1      WRITE     [113:104] first table address, [8:0] number of data beats
+                    less one. 1 to 512 data beats follow, and the address rises
+                    by one per beat, wrapping at 1024.
+4'h2      RUN       [8:0] number of sources N, where values above 256 count as
+                    256. [63:32] station class map, bit 32 + p giving the class
+                    of station p.
+other     none      The beat is consumed and ignored.
+========  ========  ==========================================================
+
+The 10-bit table address space is mapped as shown below.
+
+===============  ================  ==========================================
+Address          Table             Entry
+===============  ================  ==========================================
+0x000 to 0x0FF   Sources           Source s at address s
+0x100 to 0x1FF   Beam, class 0     Grid point (i, j) at 0x100 + 16*j + i
+0x200 to 0x2FF   Beam, class 1     Grid point (i, j) at 0x200 + 16*j + i
+0x300 to 0x37F   Gains             Station p, cluster k at 0x300 + 4*p + k
+0x380 to 0x3FF   none              Data beats are consumed and ignored
+===============  ================  ==========================================
+
+Beam and gain words use bits [95:0] of the data beat. A source word is laid
+out as follows.
+
+============  ====================================================
+Bits          Field
+============  ====================================================
+[95:0]        Coherency matrix C
+[103:96]      u, unsigned 4.4
+[111:104]     v, unsigned 4.4
+[113:112]     Cluster
+[118:114]     Exponent e
+[127:119]     Ignored
+============  ====================================================
+
+A RUN starts a snapshot over sources 0 to N - 1. From the issue of a RUN until
+the Jones unit reports that the snapshot's last word has left it, the load unit
+holds the next WRITE data beat or RUN in its FIFO, so no table changes under a
+running snapshot. The Jones unit holds the sources in one ``fakeram_256x128``,
+the two beam classes in two more, and the gains in two ``fakeram7_128x64``
+(bits [63:0] in the first, [95:64] in bits [31:0] of the second).
+
+
+5 Broadcast
+===========
+
+For each source the Jones unit sends 64 words, J_p then JC_p for p = 0 to 31.
+Each 96-bit word travels with a 15-bit tag whose fields are listed in the
+following table. The source fields are the same on all 64 words of a source.
+
+========  ==========================================================
+Bits      Field
+========  ==========================================================
+[4:0]     Station p
+[5]       Kind, 0 for J_p and 1 for JC_p
+[10:6]    Source exponent e
+[11]      Last word of the source (set on JC_31)
+[12]      First source of the snapshot
+[13]      Last source of the snapshot
+[14]      Empty snapshot marker
+========  ==========================================================
+
+Each engine stores the tag with its word in the spare bits of the second
+station-table macro and reads the exponent with JC_p. The exponent in use
+therefore always belongs to the source being computed, even while the next
+source is being written into the other buffer.
+
+
+6 Snapshot sequence
+===================
+
+A snapshot of N sources (N of 1 to 256) runs as follows:
+
+#. The load unit issues the RUN to the Jones unit.
+#. For each source the Jones unit takes one buffer credit, reads the source
+   word, interpolates both beam classes and then, station by station, reads the
+   gain and broadcasts J_p and JC_p. The first-source flag is set on source 0
+   and the last-source flag on source N - 1.
+#. Once the last word has left its output register, the Jones unit pulses
+   ``snapshot_done`` and the load unit resumes table writes.
+#. Each engine writes the words into its free station-table buffer. When the
+   last word of a source is written the buffer is complete and the write
+   pointer moves to the other buffer.
+#. An engine starts a source once its buffer is complete. A first source also
+   waits until the engine has served all 124 drain reads of the previous
+   snapshot. For local baselines 0 to 123 the engine reads JC_p and then J_q,
+   forms the term and updates the accumulator. The first source writes the
+   accumulator without reading it.
+#. After the last read of a source the engine releases the buffer. After the
+   last accumulator write of the last source it pulses ``result_ready``.
+#. The drain reads engine 0, 1, 2 and then 3, each for local baselines 0 to
+   123, and sends two beats per baseline (Interface, section 4).
+
+A RUN with N = 0 is legal. The Jones unit then takes one credit and broadcasts
+a single marker word with data 0, station 0, kind 0, exponent 0, and the last
+word, first source, last source and empty flags all set. The marker is written
+like any last word and completes its buffer. Each engine takes up the marker
+when it would start a source, waiting for the previous drain like a first
+source. It reads nothing, releases the buffer exactly once, pulses
+``result_ready`` and then drains zeros without reading its accumulators.
+Several empty snapshots in a row each take and return one credit.
+
+
+7 Table buffers and credits
+===========================
+
+Each engine holds its station words in two ``fakeregfile_128x64`` macros at
+address {buffer, kind, station}, bits [63:0] of a word in the first and bits
+[95:64] with the tag in the second. The write port takes the broadcast and the
+read port serves the terms, one word per cycle. There are two buffers of 64
+words, and the Jones unit never writes a buffer that an engine may still read,
+because it broadcasts only against a credit.
+
+The credit loop runs as follows. The Jones unit's counter is 2 after reset. It
+takes one credit before the first word of each source or marker and waits while
+the count is zero. Each engine pulses ``table_release`` once per buffer it
+frees. The table credit tracker keeps one count of releases per engine, and
+when all four counts are non-zero it decrements all four and sends one
+``table_credit`` pulse to the Jones unit. Every counter handles a take and a
+return in the same cycle as no change.
+
+The accumulators use three further ``fakeregfile_128x64`` macros, addressed by
+local baseline, with the 192 bits split as 3 x 64. A term reads the
+accumulator, adds and writes it back through the two ports. The same baseline
+recurs only once per source, so no bypass is needed, and a read and a write of
+one address never fall in the same cycle.
+
+
+8 Throughput
+============
+
+An engine has ``COMPLEX_MULTIPLIERS`` complex multipliers (default 4, legal 2 to
+4), built from four times as many 12 x 12 real multipliers. A term needs eight
+complex products, so the term interval is ceil(8 / ``COMPLEX_MULTIPLIERS``)
+cycles and a source takes 124 times the interval. The resulting rates are
+listed below.
+
+=======================  ==============  ==================
+COMPLEX_MULTIPLIERS      Term interval   Cycles per source
+=======================  ==============  ==================
+4 (planned)              2               248
+3                        3               372
+2                        4               496
+=======================  ==============  ==================
+
+The Jones unit needs about 150 cycles per source (four cycles per station with
+four complex multipliers, plus the interpolation), so the engines set the rate.
+The drain takes at least 992 cycles per snapshot, since each drain read yields
+two beats and reads are issued at most every second cycle. The testbench
+reports ``FIGURE source_cycles``, the marginal cycles per source between two
+snapshots of different source counts in the workload run, and ``FIGURE
+planned_source_cycles``, which is 124 x ceil(8 / ``COMPLEX_MULTIPLIERS``). The
+measured figure must not exceed the planned one, nor 496.
+
+
+9 Fixed latencies
+=================
+
+Broadcast latency counts from the edge at which a word enters the Jones output
+register to the edge at which an engine's station table takes it. It is 4
+cycles for every engine, one cycle inside the limit of 5, through the register
+chain below.
+
+=====  ==============================  ==========================================
+Edge   Register                        Place
+=====  ==============================  ==========================================
+0      Jones output register           ``u_jones``, east edge
+1      Station 1                       Top, west end of the spine
+2      Station 2                       Top, spine, one register per engine at its
+                                       broadcast pins
+3      Engine input register           Engine, broadcast pins
+4      Station table write             Engine, first station-table macro pair
+=====  ==============================  ==========================================
+
+Drain latency counts from the edge at which the accumulator read address is
+taken (edge 0) to the edge at which the word appears on ``vis_data``. It is 3
+cycles for beat 0 and 4 for beat 1 without back-pressure, inside the limit of 5.
+The chain is listed below.
+
+=====  ==============================  ==========================================
+Edge   Register                        Content
+=====  ==============================  ==========================================
+0      Accumulator macros              Read address taken, all 192 bits read
+1      Engine drain register           Beat 0
+2      Engine drain register           Beat 1
+2      Spine drain register            Beat 0
+3      East output register            Beat 0 on ``vis_data``
+4      East output register            Beat 1 on ``vis_data``
+=====  ==============================  ==========================================
+
+The output FIFO sits between the spine drain register and the east output
+register and adds no cycle while it is empty. The ``drain_read`` pulse that
+causes edge 0 leaves the top's output register at edge -2 and the engine's
+input register at edge -1.
+
+
+10 Clocks and resets
+====================
+
+10.1 Clocks
+-----------
+
+``core_clk`` runs at 1.125 GHz and clocks everything except the ring node.
+``ring_clk`` runs at 200 MHz and is asynchronous to ``core_clk``. Every flop is
+a rising-edge scan flop. Control registers have a synchronous reset. Datapath
+registers have no reset, are qualified by valid bits and take the clock gates.
+Signals cross between the clocks only through ``sync_2ff`` and the ring
+handshake. In scan shift both clocks run at 100 MHz with ``scan_en`` high.
+
+10.2 Resets
+-----------
+
+Both resets are asynchronous, active-low pins, and each is synchronized in its
+own domain by ``sync_2ff``. The synchronized ``core_clk`` reset reaches every
+partition through one distribution register in the top and one input register
+in the partition, and the top's own logic through its own distribution
+register. No port accepts a transfer while the logic behind it is in reset.
+
+A reset must hold long enough for every handshake it interrupts to return to
+idle on both sides before it ends. Register stages delay the start and the end
+of a reset alike, so only the synchronizer's uncertainty of one edge shortens
+it. The minimum length of ``core_rst_n`` is set by the ring handshake, as shown
+in the following table (one ``ring_clk`` cycle is 5.6 ``core_clk`` cycles).
+
+================  ==========================================================
+core_clk cycles   Step
+================  ==========================================================
+1                 Synchronizer uncertainty at the pin
+16.9              Core reset state into ``ring_clk`` (two flops and one extra
+                  edge for a metastable first flop, 3 ring cycles)
+5.6               Ring node abandons the open transfer and lowers its request
+                  (1 ring cycle)
+3                 Lowered request into ``core_clk`` (three edges)
+1                 Core acknowledge cleared
+27.5              Total
+================  ==========================================================
+
+The minimum low time of ``core_rst_n`` is 32 ``core_clk`` cycles with both
+clocks running, which leaves 4 cycles of margin. Every pipeline in the core
+clears in one edge of its reset, because only valid bits and control registers
+are reset.
+
+The minimum length of ``ring_rst_n`` is derived in the same way below.
+
+================  ==========================================================
+ring_clk cycles   Step
+================  ==========================================================
+1                 Synchronizer uncertainty at the pin
+1                 Node input and output registers and request cleared
+1                 Core sees the request fall and lowers its acknowledge (about
+                  4 core cycles, 3.6 ns)
+3                 Acknowledge into ``ring_clk`` (three edges)
+6                 Total
+================  ==========================================================
+
+The minimum low time of ``ring_rst_n`` is 8 ``ring_clk`` cycles with both
+clocks running, which leaves 2 cycles of margin.
+
+A reset of one domain alone has the effects listed below.
+
+================  =============================================================
+Reset             Effect
+================  =============================================================
+``core_rst_n``    Clears every ``core_clk`` register: load FIFO and credits,
+                  Jones unit, engines, credit tracker, drain and output FIFO.
+                  A partly drained snapshot is discarded and ``vis_valid``
+                  falls. Saturation flags and counters clear. Table SRAM
+                  contents are undefined afterwards, so the sender reloads
+                  every table. The ring node keeps running and answers CONTROL
+                  and STATUS accesses with BUSY until the reset has ended.
+``ring_rst_n``    Clears the ring node only. ``ring_out_valid`` falls, words
+                  arriving during the reset are dropped, CONTROL reads back 0
+                  and an open handshake transfer is abandoned. The core keeps
+                  running and its data are not disturbed.
+================  =============================================================
+
+The cycle-level behaviour at each port around a reset is given in the
+Visibility Predictor Interface, section 6.
+
+
+11 Scan and clock gating
+========================
+
+Yosys infers ``ICGx1_ASAP7_75t_R`` clock gates from enables at synthesis. It
+gates only registers without a synchronous reset, so the datapath registers
+carry no reset and take the gates while control registers stay ungated. Yosys
+ties each gate's SE pin low. The scan script reconnects every SE pin to
+``scan_en``, so every gate is open during shift. Scan flops are swapped in on
+the netlist and chains are stitched after placement.
+
+The block has 13 chains, mapped to the scan ports as follows.
+
+====================  ==============  =============  ==================
+Scan port bits        Level           Clock          Chains
+====================  ==============  =============  ==================
+[1:0]                 ``u_jones``     ``core_clk``   2
+[3:2]                 ``u_engine0``   ``core_clk``   2
+[5:4]                 ``u_engine1``   ``core_clk``   2
+[7:6]                 ``u_engine2``   ``core_clk``   2
+[9:8]                 ``u_engine3``   ``core_clk``   2
+[11:10]               top             ``core_clk``   2
+[12]                  top             ``ring_clk``   1
+====================  ==============  =============  ==================
+
+No chain holds more than 2,000 flops and no chain mixes clocks. At 100 MHz a
+chain of 2,000 flops shifts in 20 us. The chain lengths come from synthesis and
+are not yet known. In RTL the ``scan_out`` bits are tied to 0.
+
+
+12 Clock tree
+=============
+
+The ``core_clk`` tree is built per level. Each partition's tree starts at its
+``core_clk`` pin, which faces the top's clock branch. The macros' clock pins are
+balanced with the registers, either as sinks of the register tree or hung on it
+after clock tree synthesis through a buffer in the macro's pin channel. The
+top's root buffer stands in the south strip at the mid-south pin. One branch
+runs west along the south strip and north up the west strip, and another runs
+north through the channel between the engine columns into the spine.
+
+Every flop and macro clock pin must be reached within 595 ps, with skew of at
+most 100 ps across both levels. The insertion delay is split as follows.
+
+=========================================  ===========
+Segment                                    Latency
+=========================================  ===========
+Top, pin to partition ``core_clk`` pin     about 250 ps
+Partition, pin to sink                     about 200 ps
+Total                                      about 450 ps
+Margin to 595 ps at SS                     about 145 ps
+=========================================  ===========
+
+The top delays its own flops to the same total. Each partition publishes its
+pin-to-sink latency, minimum and maximum at SS and FF and including every macro
+clock pin, in a latency table delivered with its hand-off views. The table is
+filled from the routed partitions and is not yet available.
+
+
+13 Sizes and floorplan
+======================
+
+13.1 Macros
+-----------
+
+The macro sizes from the kit's LEF and their areas are listed below.
+
+=======================  ================  ==========  =========  ================
+Macro                    Size (um)         Area (um2)  Count      Total (um2)
+=======================  ================  ==========  =========  ================
+``fakeram_256x128``      16.72 x 84.0      1,404.48    3 (Jones)  4,213.44
+``fakeram7_128x64``      16.72 x 21.6      361.15      2 (Jones)  722.30
+``fakeregfile_128x64``   8.36 x 33.6       280.90      5 per      1,404.48 per
+                                                       engine     engine
+=======================  ================  ==========  =========  ================
+
+The block holds 25 macros, 5 in the Jones unit and 20 in the engines.
+
+13.2 Partition outlines
+-----------------------
+
+The first estimate takes 0.13 um2 per cell and a starting utilization of 54%,
+where utilization is the cell area plus the macro area over the core area. The
+cell counts are first estimates, to be replaced by the synthesized counts, and
+the outlines below follow from them and are recomputed the same way. ASAP7 rows
+are 0.27 um high and sites 0.054 um wide.
+
+===================  =======  ==========  ===========  ==========  ===========================
+Region               Cells    Cell area   Macro area   Core        First outline
+                              (um2)       (um2)        (um2)       (um)
+===================  =======  ==========  ===========  ==========  ===========================
+``baseline_engine``  22,000   2,860       1,404        7,897       110.0 x 71.82 (266 rows),
+                                                                   54.0%
+``jones_unit``       20,000   2,600       4,936        13,955      85.86 x 162.54 (1,590 sites,
+                                                                   602 rows), 54.0%
+Top                  11,000   1,430       0            2,648       strips and spine, 16%
+===================  =======  ==========  ===========  ==========  ===========================
+
+The block then holds about 119,000 cells, 53,000 of them unique. The Jones
+unit's height is set by the die's vertical stack (section 13.3) and its width by
+its area.
+
+13.3 Die and regions
+--------------------
+
+The outline is a 2:1 rectangle, wide east-west, with data flowing from west to
+east. The first outline is 349.28 x 174.64 um (61,000 um2). It is a first
+estimate, to be replaced by the outline that the synthesized sizes give, and is
+fixed at RTL freeze. From south to north the die holds a 2 um margin, the south
+strip of 8.1 um (30 rows), the south engine row of 71.82 um, the spine of
+18.9 um (70 rows), the north engine row and a 2 um margin. From west to east it
+holds a 2 um margin, the west strip of 9 um, the Jones unit, a 12 um channel,
+the west engine column of 110 um, a 12 um channel, the east engine column and an
+east end of 8.42 um that includes the 2 um margin. The regions of the first
+outline are listed below, with the origin at the die's south-west corner.
+
+================  ========================  =======================================
+Region            Lower left to upper       Contents
+                  right (um)
+================  ========================  =======================================
+South strip       (2, 2) to (347.28, 10.1)  Clock root at mid-south, clock branch
+West strip        (2, 10.1) to (11,         Load unit, and at its north end the ring
+                  172.64)                   node and reset synchronizers
+``u_jones``       (11, 10.1), N             85.86 x 162.54
+Spine             (96.86, 81.92) to         Broadcast stations, credit tracker,
+                  (347.28, 100.82)          drain and output FIFO
+``u_engine0``     (108.86, 100.82), N       West column, north row
+``u_engine1``     (108.86, 10.1), FS        West column, south row
+``u_engine2``     (230.86, 100.82), N       East column, north row
+``u_engine3``     (230.86, 10.1), FS        East column, south row
+================  ========================  =======================================
+
+The south engines are mirrored about the x axis so that every engine's pin edge
+faces the spine. The Jones unit's mid-height (91.37 um) matches the spine's
+centre line, so its broadcast port faces station 1 directly. The west strip,
+the south strip and the spine join through the two channels, so the top is one
+connected region with cell rows throughout. The strips and spine offer about
+8,990 um2 of rows for the top's 1,430 um2 of cells. Channels without logic are
+at most 12 um wide.
+
+13.4 Macro placement
+--------------------
+
+Every macro keeps its M4 pins horizontal, so only the orientations N, FN, S and
+FS are legal. In each engine the five macros stand in a row along the edge away
+from the spine, station tables at the west end and accumulators at the east
+end. They are placed FS or S so that their clock and control pins face the logic
+band, and two neighbours share one pin channel of about 12 um. The row takes
+41.8 um of macros and two channels within the 110 um width, and leaves a logic
+band of about 38 um that runs west to east from the broadcast pins through the
+multipliers to the adders and the drain pins. In the Jones unit the three
+``fakeram_256x128`` stand along the north edge, placed FS or S for the same
+reason, and the two ``fakeram7_128x64`` along the south edge, placed N or FN.
+This leaves a logic band of about 57 um at mid-height from the load port (west)
+to the broadcast port (east).
+
+13.5 Pins
+---------
+
+The pins are placed by edge as follows.
+
+=========  ==============================================  =====================
+Edge       Pins                                            Place
+=========  ==============================================  =====================
+West       ``load_valid``, ``load_data``, ``load_credit``  At the Jones unit's
+           (130)                                           load port
+East       ``vis_valid``, ``vis_ready``, ``vis_data``,     At the spine
+           ``vis_last`` (99)
+North      ``ring_*``, ``ring_clk``, ``scan_*``,           Above the west strip
+           ``core_rst_n``, ``ring_rst_n`` (128)
+South      ``core_clk``                                    Middle
+=========  ==============================================  =====================
+
+The 128 north pins need 6.1 um at one M5 track (0.048 um) per pin and 12.3 um
+at two, while the west strip and margin give 11 um. They are therefore placed
+at one M5 track pitch within the west strip's width.
+
+
+14 Power and routing
+====================
+
+Partitions route signals on M2 to M6. Their grid uses M1 and M2 rails, M5
+straps (which also reach the macros' M4 supply pins) and M6 straps, and their
+supply pins are on M6. The top routes signals up to M7 and carries M7 straps
+that join the partitions' M6 straps, with a mesh on M8 and M9. The supply is fed
+at points on the M9 straps on a 50 um pitch for each rail, which models the
+chip's bump array (about 21 points per rail on the first outline).
+
+The static IR-drop limit of 3% per rail is shared because the drops of the two
+levels add. It is 1% inside each partition, measured from its M6 pins, and 2%
+in the top. At the TT supply of 0.7 V this is 7 mV and 14 mV.
+
+The power behind the drop is built up as shown in the following table.
+
+============  ==============  =====================================================
+Power         Source          Item
+============  ==============  =====================================================
+12 mW         Specified       ``fakeram_256x128``, 3 macros at 4 mW
+5 mW          Specified       ``fakeram7_128x64``, 2 macros at 2.5 mW
+50 mW         Specified       ``fakeregfile_128x64``, 20 macros at 2.5 mW
+136 mW        Kit Liberty     Macro clock energy, 1.345 pJ per edge per clock pin
+                              (3.0 mW per pin, 6.1 mW per two-port macro)
+about 60 mW   First estimate  Logic
+about 263 mW                  Total
+============  ==============  =====================================================
+
+The specified macro figures (67 mW) set the IR-drop analysis. Sign-off
+power adds the Liberty clock energy to them. Both macro figures rest on the
+kit's placeholder macro views and are estimates, and every power or IR figure
+reported names which of them it includes.
+
+
+15 Budgets and targets
+======================
+
+15.1 Partition ports
+--------------------
+
+A partition port sees the top's output or input register across the boundary
+with only buffers between them. The partition budgets below are counted from
+the mean clock arrival.
+
+=====================  ===========  ===============================================
+Constraint             Value        Reason
+=====================  ===========  ===============================================
+Input delay, max       355 ps       40% of 888.9 ps for the top's side
+Output delay, max      355 ps       40% of 888.9 ps for the top's side
+Input delay, min       -70 ps       The launching top register may be clocked
+                                    44 ps early (5% port-register window) plus
+                                    25 ps of OCV
+Output delay, min      0 ps         The top repairs hold on partition outputs
+=====================  ===========  ===============================================
+
+The partition keeps 534 ps of each boundary path. With an input minimum of
+-70 ps the partition repairs hold on its inputs, and the top repairs hold on
+the partitions' outputs against their fast-corner views. Flat timing with
+extracted parasitics across both levels confirms both.
+
+15.2 Top ports
+--------------
+
+The top's port budgets are counted from the mean clock arrival at the port
+registers and are listed below.
+
+=========================  ==========  ===========  ============
+Ports                      Mode        Max delay    Min delay
+=========================  ==========  ===========  ============
+``load_*`` (west)          func        360 ps       0 ps
+``vis_*`` (east)           func        445 ps       0 ps
+``ring_in_*`` (north)      func        2.5 ns       0 ps
+``ring_out_*`` (north)     func        2.5 ns       0 ps
+``scan_*`` (north)         shift       2.5 ns       0 ps
+=========================  ==========  ===========  ============
+
+Each budget applies to input and output delay alike. The resets are
+asynchronous and are not timed at the pin.
+
+15.3 Targets
+------------
+
+The targets of the block and the check that measures each are listed below.
+
+=================================================  ==========================  ===================================
+Target                                             Limit                       Measured by
+=================================================  ==========================  ===================================
+Setup at SS, hold at SS and FF                     0 ps slack, 27 ps and       ``signoff``
+                                                   10 ps uncertainty, 5% OCV
+Insertion delay, every flop and macro clock pin    595 ps                      Flat timing across both levels
+Skew across both levels                            100 ps                      Flat timing across both levels
+Hold buffer area                                   under 10% of cell area      Own script
+SLVT cells                                         at most 25% of cells        Own script
+Broadcast latency, equal in all engines            at most 5 cycles            Testbench on RTL
+Drain latency without back-pressure                at most 5 cycles            Testbench on RTL
+Throughput                                         124 x term interval         Testbench figures
+                                                   cycles per source
+Saturation, grid edges, zero sources               sections 2 and 6            Testbench runs
+Floorplan and scan rules                           sections 11, 13 and 14      Floorplan check in CI
+Static IR drop                                     1% per partition, 2% top    ``signoff``
+=================================================  ==========================  ===================================
