@@ -1,0 +1,35 @@
+// ------------------------------------------------------------------
+// jones_credit_counter.sv
+// Engine station-table buffer credits
+// ------------------------------------------------------------------
+
+module jones_credit_counter (
+  input  logic clk,
+  input  logic reset,
+  input  logic credit_take,
+  input  logic credit_return,
+  output logic credit_available
+);
+
+  localparam logic [1:0] BUFFERS = 2'd2;
+
+  logic [1:0] credit_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_count <= BUFFERS;
+    end else begin
+      credit_count <= credit_count + 2'(credit_return) - 2'(credit_take);
+    end
+  end
+
+  assign credit_available = (credit_count != 2'd0);
+
+  // More returns than buffers
+  always @(posedge clk) begin
+    if (!reset && credit_return && !credit_take) begin
+      no_credit_overflow : assert (credit_count != BUFFERS);
+    end
+  end
+
+endmodule

@@ -1,0 +1,35 @@
+// ------------------------------------------------------------------
+// regfile_128x64.sv
+// Two-port 128x64 register file wrapper
+// ------------------------------------------------------------------
+
+module regfile_128x64 (
+  input  logic        clock,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clock),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data),
+    .wclk      (clock),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
+  // The macro leaves a same-address read and write undefined, so callers must keep them apart
+  always @(posedge clock) begin
+    if (read_enable && write_enable) begin
+      read_write_apart : assert (read_address != write_address);
+    end
+  end
+
+endmodule
