@@ -50,7 +50,12 @@ module jones_broadcast #(
 
   always_ff @(posedge clk) begin
     if (result_valid & ~kind) begin
-      jones_hold[96*station[0] + 48*row +: 48] <= result_row;
+      case ({station[0], row})
+        2'd0:    jones_hold[47:0]    <= result_row;
+        2'd1:    jones_hold[95:48]   <= result_row;
+        2'd2:    jones_hold[143:96]  <= result_row;
+        default: jones_hold[191:144] <= result_row;
+      endcase
     end
     if (result_valid & kind & ~row) begin
       jc_first_row <= result_row;
@@ -81,7 +86,7 @@ module jones_broadcast #(
 
   always_ff @(posedge clk) begin
     if (send_jones) begin
-      bcast_data <= jones_hold[96*station[0] +: 96];
+      bcast_data <= station[0] ? jones_hold[191:96] : jones_hold[95:0];
       bcast_tag  <= {1'b0, last_source, first_source, 1'b0, exponent, 1'b0, station};
     end else if (send_corrected) begin
       bcast_data <= {result_row, jc_first_row};
