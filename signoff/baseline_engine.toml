@@ -1,0 +1,51 @@
+# ------------------------------------------------------------------
+# baseline_engine.toml
+# Sign-off configuration of the baseline_engine partition
+# ------------------------------------------------------------------
+
+include = "signoff/baseline_engine.limits.toml"
+design  = "designs/baseline_engine.json"
+
+[files]
+synth = "build/flow/baseline_engine/results/asap7/baseline_engine/base/1_2_yosys.v"
+odb   = "build/flow/baseline_engine/results/asap7/baseline_engine/base/6_final.odb"
+gds   = "build/flow/baseline_engine/results/asap7/baseline_engine/base/6_final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/baseline_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/baseline_engine.shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/memories/fakeregfile_128x64.sv"]
+
+# Memories of the rest of the design, for the top-level bench
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/memories/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/memories/fakeram7_128x64.sv"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at floorplan and chains stitched after placement"
