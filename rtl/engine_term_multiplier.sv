@@ -67,6 +67,8 @@ module engine_term_multiplier #(
 
   logic       operand_active;
   logic [1:0] operand_phase;
+  logic       select_valid;
+  logic [1:0] select_phase;
   logic       partial_valid;
   logic [1:0] partial_phase;
   logic       product_valid;
@@ -79,6 +81,8 @@ module engine_term_multiplier #(
     if (reset) begin
       operand_active <= 1'b0;
       operand_phase  <= 2'd0;
+      select_valid   <= 1'b0;
+      select_phase   <= 2'd0;
       partial_valid  <= 1'b0;
       partial_phase  <= 2'd0;
       product_valid  <= 1'b0;
@@ -94,8 +98,10 @@ module engine_term_multiplier #(
         operand_active <= 1'b0;
       end
 
-      partial_valid <= operand_active;
-      partial_phase <= operand_phase;
+      select_valid  <= operand_active;
+      select_phase  <= operand_phase;
+      partial_valid <= select_valid;
+      partial_phase <= select_phase;
       product_valid <= partial_valid;
       product_phase <= partial_phase;
       term_valid    <= product_done;
@@ -110,6 +116,10 @@ module engine_term_multiplier #(
   logic [COMPLEX_MULTIPLIERS-1:0][24:0] slot_imaginary;
 
   for (genvar m = 0; m < COMPLEX_MULTIPLIERS; m++) begin : g_slot
+    logic signed [11:0] select_a_real;
+    logic signed [11:0] select_a_imaginary;
+    logic signed [11:0] select_b_real;
+    logic signed [11:0] select_b_imaginary;
     logic signed [11:0] a_real;
     logic signed [11:0] a_imaginary;
     logic signed [11:0] b_real;
@@ -117,17 +127,27 @@ module engine_term_multiplier #(
 
     // Operand select by phase
     always_comb begin
-      a_real      = '0;
-      a_imaginary = '0;
-      b_real      = '0;
-      b_imaginary = '0;
+      select_a_real      = '0;
+      select_a_imaginary = '0;
+      select_b_real      = '0;
+      select_b_imaginary = '0;
       for (int ph = 0; ph < TERM_INTERVAL; ph++) begin
         if (operand_phase == 2'(ph) && ph * COMPLEX_MULTIPLIERS + m < 8) begin
-          a_real      = operand_jc[24 * jc_element(ph * COMPLEX_MULTIPLIERS + m)      +: 12];
-          a_imaginary = operand_jc[24 * jc_element(ph * COMPLEX_MULTIPLIERS + m) + 12 +: 12];
-          b_real      = operand_j[24 * j_element(ph * COMPLEX_MULTIPLIERS + m)       +: 12];
-          b_imaginary = operand_j[24 * j_element(ph * COMPLEX_MULTIPLIERS + m) + 12  +: 12];
+          select_a_real      = operand_jc[24 * jc_element(ph * COMPLEX_MULTIPLIERS + m)      +: 12];
+          select_a_imaginary = operand_jc[24 * jc_element(ph * COMPLEX_MULTIPLIERS + m) + 12 +: 12];
+          select_b_real      = operand_j[24 * j_element(ph * COMPLEX_MULTIPLIERS + m)       +: 12];
+          select_b_imaginary = operand_j[24 * j_element(ph * COMPLEX_MULTIPLIERS + m) + 12  +: 12];
         end
+      end
+    end
+
+    // The select has its own stage, so the phase fan-out stays out of the multiply
+    always_ff @(posedge clock) begin
+      if (operand_active) begin
+        a_real      <= select_a_real;
+        a_imaginary <= select_a_imaginary;
+        b_real      <= select_b_real;
+        b_imaginary <= select_b_imaginary;
       end
     end
 
@@ -142,7 +162,7 @@ module engine_term_multiplier #(
     logic signed [17:0] ri_low;
 
     always_ff @(posedge clock) begin
-      if (operand_active) begin
+      if (select_valid) begin
         rr_high <= 18'(a_real)      * 18'($signed(b_real[11:6]));
         rr_low  <= 18'(a_real)      * 18'($signed({1'b0, b_real[5:0]}));
         ii_high <= 18'(a_imaginary) * 18'($signed(b_imaginary[11:6]));
@@ -194,13 +214,18 @@ module engine_term_multiplier #(
   // Term fields
   // ------------------------------------------------------------------
 
-  // Two hops keep each term's fields alive while the next term loads its operands
+  // Three hops keep each term's fields alive while the next term loads its operands
+  logic [META_WIDTH-1:0] meta_select;
   logic [META_WIDTH-1:0] meta_partial;
   logic [META_WIDTH-1:0] meta_product;
 
   always_ff @(posedge clock) begin
     if (operand_active && operand_phase == 2'd0) begin
-      meta_partial <= meta_operand;
+      meta_select <= meta_operand;
+    end
+
+    if (select_valid && select_phase == 2'd0) begin
+      meta_partial <= meta_select;
     end
 
     if (partial_valid && partial_phase == 2'd0) begin
