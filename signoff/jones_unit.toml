@@ -24,6 +24,29 @@ name = "shift"
 sdc  = ["constraints/jones_unit.shift.sdc"]
 
 # ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+
+# 40% of the period outside the partition, counted from the mean clock
+# arrival. Input -min of -70 ps covers a launch 44 ps early at the top
+# plus 25 ps of OCV, so hold on inputs is repaired inside.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [-0.070, 0.355]
+output_ns = [0.0, 0.355]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [-0.070, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------
 

@@ -1,0 +1,96 @@
+# ------------------------------------------------------------------
+# Makefile
+# Build, test and sign-off targets of the visibility predictor
+# ------------------------------------------------------------------
+
+SHELL  := /bin/bash
+LEVELS := baseline_engine jones_unit visibility_predictor
+BUILD  := build
+FLOW   := $(MAKE) --no-print-directory -f flow/Makefile
+
+.PHONY: all cases check-cases lint bench mutants early latency xcheck ci place signoff clean
+
+all: bench
+
+# ------------------------------------------------------------------
+# Testbench cases
+# ------------------------------------------------------------------
+
+cases:
+	python3 model/generate_cases.py --out tests/cases
+
+# The committed cases must equal a fresh run of the generator
+check-cases:
+	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	python3 model/generate_cases.py --out $(BUILD)/cases
+	diff -r -q tests/cases $(BUILD)/cases
+
+# ------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module visibility_predictor \
+		$(shell python3 -c "import json; print(' '.join(json.load(open('designs/visibility_predictor.json'))['files']))") \
+		rtl/memories/*.sv
+
+bench-%:
+	signoff run signoff/$*.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff/bench/$*
+
+bench: $(addprefix bench-,$(LEVELS))
+
+mutants-%:
+	signoff run signoff/$*.toml -j 4 --only mutants --out $(BUILD)/signoff/mutants/$*
+
+mutants: $(addprefix mutants-,$(LEVELS))
+
+latency:
+	python3 scripts/measure_latency.py
+
+xcheck:
+	python3 scripts/reset_xcheck.py
+
+# ------------------------------------------------------------------
+# Physical design
+# ------------------------------------------------------------------
+
+$(foreach stage,synth floorplan place abstract timing check clean,$(addprefix $(stage)-,$(LEVELS))) ci-place ci-selftest:
+	$(FLOW) $@
+
+place:
+	$(FLOW) place-baseline_engine abstract-baseline_engine
+	$(FLOW) place-jones_unit abstract-jones_unit
+	$(FLOW) place-visibility_predictor
+
+# Constraints and taps of each level before routing
+early-baseline_engine early-jones_unit: early-%:
+	signoff run signoff/$*.toml --early $(BUILD)/flow/$*/results/asap7/$*/base/3_3_place_gp.odb \
+		--out $(BUILD)/signoff/early/$*
+
+early-visibility_predictor:
+	$(FLOW) synth-visibility_predictor
+	signoff run signoff/visibility_predictor.toml \
+		--early $(BUILD)/flow/visibility_predictor/results/asap7/visibility_predictor/base/1_2_yosys.v \
+		--out $(BUILD)/signoff/early/visibility_predictor
+
+early: $(addprefix early-,$(LEVELS))
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+ci:
+	$(MAKE) check-cases lint
+	$(MAKE) -j 3 bench
+	$(MAKE) latency xcheck
+	$(MAKE) -j 3 mutants
+	$(FLOW) ci-place
+	$(FLOW) ci-selftest
+	$(FLOW) synth-jones_unit
+	signoff run signoff/jones_unit.toml \
+		--early $(BUILD)/flow/jones_unit/results/asap7/jones_unit/base/1_2_yosys.v \
+		--out $(BUILD)/signoff/early/jones_unit
+	$(MAKE) early-baseline_engine early-visibility_predictor
+
+clean:
+	rm -rf $(BUILD)/signoff $(BUILD)/cases

@@ -1,0 +1,87 @@
+# ------------------------------------------------------------------
+# visibility_predictor.func.sdc
+# Top-level constraints, functional mode
+# ------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+
+create_clock -name core_clk -period 888.9 [get_ports core_clk]
+create_clock -name ring_clk -period 5000  [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# ------------------------------------------------------------------
+# Variation
+# ------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------
+
+# The flow sets SCAN_EN_FREE to leave scan_en untied, so that shift
+# paths get hold repair along with the functional ones.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+    # Functional mode holds scan off
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# ------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Load stream, west edge
+set core_side [at_mean_arrival core_clk]
+set_input_delay  {*}$core_side -max 360 [get_ports {load_valid load_data*}]
+set_input_delay  {*}$core_side -min 0   [get_ports {load_valid load_data*}]
+set_output_delay {*}$core_side -max 360 [get_ports load_credit]
+set_output_delay {*}$core_side -min 0   [get_ports load_credit]
+
+# Visibility stream, east edge
+set_input_delay  {*}$core_side -max 445 [get_ports vis_ready]
+set_input_delay  {*}$core_side -min 0   [get_ports vis_ready]
+set_output_delay {*}$core_side -max 445 [get_ports {vis_valid vis_data* vis_last}]
+set_output_delay {*}$core_side -min 0   [get_ports {vis_valid vis_data* vis_last}]
+
+# Control ring, north edge
+set ring_side [at_mean_arrival ring_clk]
+set_input_delay  {*}$ring_side -max 2500 [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay  {*}$ring_side -min 0    [get_ports {ring_in_valid ring_in_data*}]
+set_output_delay {*}$ring_side -max 2500 [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay {*}$ring_side -min 0    [get_ports {ring_out_valid ring_out_data*}]
+
+# ------------------------------------------------------------------
+# Asynchronous inputs and crossings
+# ------------------------------------------------------------------
+
+# The resets are asynchronous and enter through two-flop
+# synchronizers, so their paths are bounded rather than timed
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports core_rst_n]
+# No hold check on the asynchronous core reset
+set_false_path -hold -from [get_ports core_rst_n]
+# The ring reset is bounded by one core period like the core reset
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports ring_rst_n]
+# No hold check on the asynchronous ring reset
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# Request and acknowledge cross through synchronizers while their
+# data is held, so each crossing only needs its skew bounded to one
+# core period
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Same bound from the ring side into core_clk
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Crossings carry no hold requirement
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Crossings carry no hold requirement, ring to core
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

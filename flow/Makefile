@@ -1,0 +1,90 @@
+# ------------------------------------------------------------------
+# Makefile
+# Physical design runs for every level
+# ------------------------------------------------------------------
+
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+BUILD_DIR    ?= $(PROJECT_ROOT)/build/flow
+FLOW_HOME    ?= /opt/orfs/flow
+LEVELS       := baseline_engine jones_unit visibility_predictor
+
+# One run at a time, with a fixed thread count
+NUM_CORES := 8
+.NOTPARALLEL:
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line
+# can add to it. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+	WORK_HOME=$(BUILD_DIR)/$(1) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
+
+# ------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------
+
+# Pattern rules never match phony targets, so each level gets its own
+define level_rules
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) timing-$(1) check-$(1) clean-$(1)
+
+synth-$(1):
+	$$(call orfs,$(1)) synth
+
+floorplan-$(1): synth-$(1)
+	$$(call orfs,$(1)) floorplan
+
+place-$(1): floorplan-$(1)
+	$$(call orfs,$(1)) place
+	$$(MAKE) -f $$(FLOW_DIR)/Makefile timing-$(1) check-$(1)
+
+# Views of the placed partition for the top: LEF, and Liberty for
+# each corner, written in one session per corner.
+abstract-$(1): place-$(1)
+	$$(call orfs,$(1)) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
+	$$(call orfs,$(1)) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
+
+timing-$(1):
+	$$(call orfs,$(1)) RUN_SCRIPT=$$(FLOW_DIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing run
+
+check-$(1):
+	python3 $$(PROJECT_ROOT)/scripts/check_floorplan.py \
+		--level $(1) --odb $$(call results,$(1))/3_place.odb
+
+clean-$(1):
+	$$(call orfs,$(1)) clean_all
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+CI_LEVEL   := baseline_engine
+CI_RESULTS  = $(call results,$(CI_LEVEL))
+ci_check    = $(call orfs,$(CI_LEVEL)) RUN_SCRIPT=$(FLOW_DIR)/scripts/check_constraints.tcl \
+	RUN_LOG_NAME_STEM=check_constraints_$(1) CHECK_MODE=$(1) $(2) run
+
+# Baseline engine through global placement. The supply check stops
+# the floorplan stage, and the constraint and floorplan checks follow.
+.PHONY: ci-place ci-selftest
+ci-place:
+	$(call orfs,$(CI_LEVEL)) $(CI_RESULTS)/3_3_place_gp.odb
+	$(call ci_check,func)
+	$(call ci_check,shift)
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --level $(CI_LEVEL) --global-placement \
+		--odb $(CI_RESULTS)/3_3_place_gp.odb
+
+# Each check must fail on its fault, so a run that passes is an error
+ci-selftest:
+	! $(call ci_check,func,CHECK_EXTRA_SDC=$(FLOW_DIR)/faults/unmatched.sdc)
+	! $(call ci_check,func,CHECK_EXTRA_SDC=$(FLOW_DIR)/faults/unconstrained.sdc)
+	! $(call orfs,$(CI_LEVEL)) RUN_SCRIPT=$(FLOW_DIR)/faults/floating_supply.tcl RUN_LOG_NAME_STEM=floating_supply run
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --level $(CI_LEVEL) --selftest \
+		--odb $(CI_RESULTS)/3_3_place_gp.odb

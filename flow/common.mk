@@ -1,0 +1,67 @@
+# ------------------------------------------------------------------
+# common.mk
+# ORFS settings shared by every level
+# ------------------------------------------------------------------
+
+export PLATFORM     = asap7
+export PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+export FLOW_DIR
+
+# ------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------
+
+# The first threshold named gives the flops and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+export VERILOG_FILES          = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_SCRIPT           = $(FLOW_DIR)/scripts/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 888.9
+
+# The stock full-adder map gives slow carry chains at this period
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS     = -noabc
+
+# ------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------
+
+# The flow reads the functional SDC with scan_en free
+export SDC_FILE     = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).func.sdc
+export SCAN_EN_FREE = 1
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+export CORE_UTILIZATION    = 54
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_insert.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export POST_PDN_TCL        = $(FLOW_DIR)/scripts/check_supplies.tcl
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/$(DESIGN_NAME)/pins.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/repair_placed.tcl
+export PLACE_DENSITY        = 0.65
+export HOLD_SLACK_MARGIN    = 10
+export MIN_ROUTING_LAYER    = M2

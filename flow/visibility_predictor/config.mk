@@ -1,0 +1,50 @@
+# ------------------------------------------------------------------
+# config.mk
+# ORFS settings for the top level
+# ------------------------------------------------------------------
+
+export DESIGN_NAME = visibility_predictor
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(FLOW_DIR)/common.mk
+
+# ------------------------------------------------------------------
+# Partitions
+# ------------------------------------------------------------------
+
+# Views of the placed partitions, one Liberty file per corner. The
+# macros inside them are listed too, since the RTL reader sees every
+# wrapper of the project.
+export MACROS   = fakeregfile_128x64 fakeram_256x128 fakeram7_128x64
+PARTITIONS      = baseline_engine jones_unit
+partition_view  = $(PROJECT_ROOT)/build/flow/$(1)/results/asap7/$(1)/base/$(1)$(2)
+macro_libs      = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+                         $(foreach part,$(PARTITIONS),$(call partition_view,$(part),.lef))
+export ADDITIONAL_LIBS = $(macro_libs) $(foreach part,$(PARTITIONS),$(call partition_view,$(part),_slow.lib))
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(macro_libs) \
+                         $(foreach part,$(PARTITIONS),$(call partition_view,$(part),_fast.lib))
+
+# The partitions' own RTL stays out, so that the reader binds them to
+# their Liberty views. Read as source, their internal parameters
+# reach the black boxes and stop elaboration.
+export VERILOG_FILES = $(filter-out $(foreach part,$(PARTITIONS),%/$(part).sv), \
+                         $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+
+# ------------------------------------------------------------------
+# Floorplan and grid
+# ------------------------------------------------------------------
+
+# The outline follows the partitions instead of a utilization
+export CORE_UTILIZATION  =
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/visibility_predictor/outline.tcl
+export PDN_TCL           = $(FLOW_DIR)/scripts/pdn_top.tcl
+export MACRO_PLACE_HALO  = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,49 @@
+# ------------------------------------------------------------------
+# plan.tcl
+# Top-level regions derived from the partition outlines
+# ------------------------------------------------------------------
+
+proc snap {value pitch} {
+  return [expr {round($value / $pitch) * $pitch}]
+}
+
+set block_db [ord::get_db]
+set engine_master [$block_db findMaster baseline_engine]
+set jones_master  [$block_db findMaster jones_unit]
+set micron [[$block_db getTech] getDbUnitsPerMicron]
+set engine_width  [expr {double([$engine_master getWidth])  / $micron}]
+set engine_height [expr {double([$engine_master getHeight]) / $micron}]
+set jones_width   [expr {double([$jones_master getWidth])   / $micron}]
+set jones_height  [expr {double([$jones_master getHeight])  / $micron}]
+
+# ------------------------------------------------------------------
+# Strips and channels (um)
+# ------------------------------------------------------------------
+
+set margin      2.16
+set west_strip  9.0
+set channel     12.0
+set east_end    6.0
+set south_strip 8.1
+set spine       18.9
+set site_width  0.054
+set row_height  0.27
+
+# ------------------------------------------------------------------
+# West to east
+# ------------------------------------------------------------------
+
+set jones_x   [snap [expr {$margin + $west_strip}] $site_width]
+set column0_x [snap [expr {$jones_x + $jones_width + $channel}] $site_width]
+set column1_x [snap [expr {$column0_x + $engine_width + $channel}] $site_width]
+set die_width [snap [expr {$column1_x + $engine_width + $east_end + $margin}] $site_width]
+
+# ------------------------------------------------------------------
+# South to north
+# ------------------------------------------------------------------
+
+set south_row_y [expr {$margin + [snap $south_strip $row_height]}]
+set spine_y     [expr {$south_row_y + [snap $engine_height $row_height]}]
+set north_row_y [expr {$spine_y + [snap $spine $row_height]}]
+set die_height  [expr {max($north_row_y + $engine_height, $south_row_y + $jones_height) + $margin}]
+set die_height  [expr {$margin + [snap [expr {$die_height - $margin}] $row_height]}]
