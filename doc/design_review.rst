@@ -13,7 +13,8 @@ Findings R1 to R11 came from that review, and C1 to C4 from the same review of
 later changes to the architecture. R12 to R14 were found while the figures of
 the Visibility Predictor Specification were derived. Each finding is listed
 below with its failing case, the fix now in the specification, and the test or
-run that covers it.
+run that covers it. Testbench runs are named as the signoff bench check prints
+them, and a case that no run contains yet is marked as not yet tested.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,8 @@ run that covers it.
      - Each word carries a tag with station, kind, exponent and source flags.
        The engine stores it in the spare bits of the second station-table
        macro and reads the exponent with JC_p.
-     - ``bench run test=exponents`` (a different exponent on every source)
+     - ``test=sources256`` (exponents 0 to 31 in shuffled order),
+       ``test=stalls`` (exponents 9, 11, 0 and 5)
    * - R2
      - Term and accumulator overflow
      - With every component at -2048 one term element is 2^24, which needs 26
@@ -46,7 +48,8 @@ run that covers it.
      - Terms are kept at 26 bits, shifted by the exponent with rounding and
        added with ``sat24``, which sets a sticky flag readable on the ring.
        Jones products round and saturate to 12 bits.
-     - ``bench run test=full_scale``, ``bench run test=sources_256``
+     - ``test=edges`` (full-scale operands), ``test=sources256`` (256
+       full-scale sources)
    * - R3
      - A snapshot of no sources drained stale data
      - With 3 sources in one snapshot and none in the next, no first-source
@@ -55,7 +58,7 @@ run that covers it.
      - medium
      - A snapshot of zero sources is legal. A marker on the broadcast makes
        every engine drain zeros.
-     - ``bench run test=empty`` (3, 0, then 1 source)
+     - ``test=edges`` (3, 0, then 1 source)
    * - R4
      - Credits lost or doubled around a core reset
      - Credits were granted as soon as the synchronizer released, so a sender
@@ -64,8 +67,8 @@ run that covers it.
      - medium
      - Credits are granted at a fixed cycle after ``core_rst_n`` rises. The
        sender shares ``core_rst_n`` and starts at zero.
-     - ``bench run test=core_reset`` (mid-load, minimum length, sender that
-       checks its credit count)
+     - ``test=resets,seed=3``, ``test=resets,seed=4`` (core reset of minimum
+       length in mid-load, with a sender that checks its credit count)
    * - R5
      - Bilinear read wrapped at the grid edge, and a weight of 1.0 could not be
        represented
@@ -75,7 +78,7 @@ run that covers it.
      - low
      - Cell index clamped to 14, so the last cell reaches fraction 1.0. Weights
        are unsigned 1.4 values.
-     - ``bench run test=grid_edges`` (u and v of 0, 15, and 15 less one step)
+     - ``test=edges`` (u and v of 0, 15.0, and 15.0 less one step)
    * - R6
      - Clock gating and scan
      - Yosys converted none of 8 flops that had a synchronous reset and an
@@ -84,9 +87,9 @@ run that covers it.
      - medium
      - Datapath registers carry no reset and take the gates. The scan script
        connects every SE pin to ``scan_en``. The four-state reset simulation
-       also runs on the netlist.
+       runs on the RTL, and a run on the netlist is planned.
      - Scan shift simulation through every chain with the functional enables
-       low; ``scripts/reset_xcheck.py`` on the netlist
+       low (planned). ``scripts/reset_xcheck.py`` on the RTL.
    * - R7
      - The west strip was cut off from the rest of the top
      - A full-height Jones unit left only 2 um margins without rows between the
@@ -96,8 +99,8 @@ run that covers it.
      - An 8.1 um south strip runs under the Jones unit and the south engines
        and joins the west strip to the spine. The clock root stands in it at
        the mid-south pin.
-     - ``scripts/check_floorplan.py`` in CI (regions, pin sides), layout
-       picture
+     - Not yet tested. ``scripts/check_floorplan.py`` checks the pin sides of
+       the placed top but not its regions.
    * - R8
      - Partition budgets left no room for skew or OCV at the fast corner
      - 355 ps outside and 534 ps inside used the whole period with an input
@@ -108,6 +111,7 @@ run that covers it.
        inputs. The top repairs hold on partition outputs against their
        fast-corner views.
      - Flat timing at FF with extracted parasitics across both levels
+       (planned)
    * - R9
      - Macro clock pins far from the logic and not balanced
      - The ``fakeram_256x128`` clock pin lies 0.4 um below its top edge. Placed
@@ -117,8 +121,9 @@ run that covers it.
      - Macros on a north edge are placed FS or S so that their pins face the
        logic. Macro clock pins are balanced with the registers and listed in
        the latency table.
-     - ``scripts/measure_latency.py`` (latency table with every macro clock
-       pin), flat skew across both levels
+     - ``scripts/check_floorplan.py`` (macro orientations). The clock balance
+       is not yet tested, and the latency table and flat skew across both
+       levels are planned.
    * - R10
      - Power estimate about half of what the macro views give
      - The kit's macro Liberty charges 1.345 pJ per clock edge on each clock
@@ -128,20 +133,22 @@ run that covers it.
      - The stated macro power sets the drop. Sign-off power adds the Liberty
        clock energy. Every macro figure is marked as an estimate.
      - ``signoff`` power and IR at each level, with the source of each macro
-       figure recorded
+       figure recorded (not yet run)
    * - R11
      - Engine outline missed 54% and was not a whole number of rows
      - 110 x 75 um gave 51.7% and 277.8 rows.
      - low
-     - 110 x 71.82 um, 266 rows, 54.0%, recomputed from the synthesized size.
-     - ``scripts/check_floorplan.py`` in CI (utilization)
+     - 110 x 71.82 um, 266 rows, 54.0% on the first estimate. The flow sizes
+       the engine from its synthesized area at 54%.
+     - ``scripts/check_floorplan.py`` in CI (utilization setting)
    * - R12
      - North pins did not fit above the west strip
      - The 128 north pins need 12.3 um at two M5 tracks per pin, and the
        margin and west strip give 11 um.
      - low
      - North pins are placed at one M5 track pitch (6.1 um in all).
-     - ``scripts/check_floorplan.py`` in CI (pin sides)
+     - ``scripts/check_floorplan.py`` in CI (pin sides). The pin pitch is not
+       yet tested.
    * - R13
      - Jones unit outline and die width did not add up
      - 85.9 x 162.5 um is 601.85 rows. The widths from west to east summed to
@@ -150,7 +157,8 @@ run that covers it.
      - low
      - Jones unit 85.86 x 162.54 um (602 rows, set by the vertical stack). The
        east end takes the remaining 8.42 um.
-     - ``scripts/check_floorplan.py`` in CI (utilization, outline)
+     - Not yet tested. No check compares the partition and die outlines with
+       the specification.
    * - R14
      - Rounding constant wider than the term for large exponents
      - For e of 27 to 31 the constant 2^(e-1) does not fit the 26 bits of T.
@@ -158,7 +166,8 @@ run that covers it.
      - low
      - The shift is defined at full precision, so every term is 0 for e of 26
        or more.
-     - ``bench run test=exponents`` (exponents 25 to 31 with negative terms)
+     - ``test=sources256`` (every exponent 0 to 31 on random terms of both
+       signs)
    * - C1
      - An empty snapshot had no buffer accounting
      - Markers were sent without a credit while the engines still released a
@@ -167,15 +176,15 @@ run that covers it.
      - medium
      - One marker word with the empty flag takes one credit, and every engine
        releases its buffer exactly once.
-     - ``bench run test=empty`` (several empty snapshots, then one of at least
-       four sources)
+     - ``test=edges`` (three empty snapshots, then one of five sources)
    * - C2
      - A core reset during the drain misaligned the receiver
      - A receiver on its own reset kept the beats of the discarded snapshot and
        took the next snapshot's first beats as their continuation.
      - medium
      - The receiver shares ``core_rst_n`` and discards the partial snapshot.
-     - ``bench run test=drain_reset``
+     - ``test=resets,seed=3``, ``test=resets,seed=4`` (core reset in
+       mid-drain, with a receiver that discards its partial snapshot)
    * - C3
      - Back-to-back ring accesses were lost
      - A second CONTROL write served while the first was still crossing into
@@ -183,7 +192,7 @@ run that covers it.
      - medium
      - The second write returns BUSY and has no effect, and the originator
        retries it.
-     - ``bench run test=ring_access`` (consecutive accesses)
+     - ``test=ring`` (two CONTROL writes and a read in consecutive cycles)
    * - C4
      - Directions between 15 and 16 gave wrapped weights
      - At u of 241 to 255 the cell index stayed at 14 with a fraction of 17 to
@@ -191,4 +200,4 @@ run that covers it.
      - low
      - The coordinate is clamped to 15.0 before the split into cell and
        fraction.
-     - ``bench run test=grid_edges`` (15.0, the next code and the largest code)
+     - ``test=edges`` (15.0, the next code and the largest code)

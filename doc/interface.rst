@@ -184,10 +184,11 @@ Address    Register        Access  Reset     Fields
 0x02       STATUS          RO      0         See below
 =========  ==============  ======  ========  ==============================================
 
-CONTROL is held in ``ring_clk`` and cleared only by ``ring_rst_n``. Every OK
-write with bit 0 set gives one ``saturation_clear`` pulse to the Jones unit and
-to every engine, which clears their saturation flags. A write with bit 0 clear
-has no effect beyond the stored value.
+CONTROL is held in ``ring_clk`` and cleared only by ``ring_rst_n``. Only bit 0
+crosses into ``core_clk``, as a clear request. Every OK write with bit 0 set
+gives one ``saturation_clear`` pulse to the Jones unit and to every engine,
+which clears their saturation flags. A write with bit 0 clear has no effect
+beyond the stored value.
 
 The STATUS fields are listed below. All of them clear on a core reset.
 
@@ -196,11 +197,10 @@ Bits       Field
 =========  ===================================================================
 [3:0]      Engine saturation flags, bit e for ``u_engine<e>``
 [4]        Jones saturation flag
-[5]        Snapshot in progress, high while any snapshot lies between the issue
-           of its RUN and the transfer of its ``vis_last`` beat
+[5]        Snapshot in progress, high from the issue of a RUN until the Jones
+           unit's ``snapshot_done``
 [7:6]      0
-[15:8]     Completed snapshots modulo 256, counted at each ``vis_last``
-           transfer
+[15:8]     Snapshots broadcast modulo 256, counted at each ``snapshot_done``
 [31:16]    0
 =========  ===================================================================
 
@@ -209,29 +209,29 @@ Bits       Field
 
 The ring side runs four-phase request and acknowledge transfers one after
 another, each synchronized by ``sync_2ff`` in its receiving clock. A transfer
-carries the open CONTROL write, if there is one, with its data held stable, and
-returns a STATUS sample that the core holds stable while its acknowledge is
-high. The core applies the write and takes the sample at the edge at which it
-raises the acknowledge. The core answers a change of the request within one
-ring cycle (about 4 ``core_clk`` cycles). Its answer crosses in at most the next
-three ring edges and is acted on at the fourth, so each half of a transfer takes
-at most 4 ``ring_clk`` cycles. The bounds that follow, in ``ring_clk`` cycles,
-are listed below.
+carries the waiting CONTROL write, if there is one, as a clear request, and
+returns a STATUS sample. The core takes the sample and applies the clear at the
+edge after it sees the request, raises its acknowledge one edge later and holds
+the sample while the acknowledge is high. At the specified clock rates the core
+answers a change of the request within one ring cycle, so each half of a
+transfer takes 3 ``ring_clk`` cycles. The bounds that follow, in ``ring_clk``
+cycles, are listed below.
 
 ============  =================================================================
 Bound         Quantity
 ============  =================================================================
-8             One transfer
+6             One transfer
 12            A CONTROL write open, from the edge at which it is served until
-              its transfer is acknowledged
-12            Age of a returned STATUS value, from its sampling in ``core_clk``
+              a further write can be accepted
+9             Age of a returned STATUS value, from its sampling in ``core_clk``
               to the serving edge
-26            Cleared flags visible in STATUS, from the edge at which the
+16            Cleared flags visible in STATUS, from the edge at which the
               clearing write is served
 ============  =================================================================
 
-The last bound adds 12 cycles for the write, 2 for the clear to reach the flags
-and return to the top (6 ``core_clk`` cycles) and 12 for the sample's age.
+The last bound adds 6 cycles of waiting for the next transfer, 6 for the
+transfer that carries the clear, whose sample is taken before the clear, and 4
+until the sample of the following transfer is held in the node and returned.
 
 While the core is in reset, as seen in ``ring_clk``, the ring side abandons an
 open transfer and clears its STATUS sample to 0, which is the value after
@@ -247,9 +247,9 @@ a core reset.
 Words may follow each other on the ring in consecutive cycles, and the node
 serves or forwards each of them. Only a CONTROL write can be refused. It gets
 BUSY and has no effect when it is served while an earlier write is still
-open. The originator retries it until it returns OK. A retry served 12
-ring_clk cycles or more after the last OK write returns OK unless the core is
-in reset. Reads are never refused outside a core reset.
+open. The originator retries it until it returns OK. A retry served more than
+12 ring_clk cycles after the last OK write returns OK unless the core is in
+reset. Reads are never refused outside a core reset.
 
 
 4 Visibility port
@@ -265,10 +265,11 @@ baselines 0 to 495 in order (specification, section 3) with beat 0 before beat
 1, so engine 0's baselines come first and engine 3's last. ``vis_last`` is high
 only with beat 1 of baseline 495. An empty snapshot sends 992 beats of zeros.
 
-The drain issues ``drain_read`` pulses, at most one every second cycle, only
-against free output FIFO entries, counting two entries for every read still in
-flight. The latency without back-pressure is given in the specification,
-section 9.
+The drain issues ``drain_read`` pulses at most one every second cycle. The
+output FIFO (8 beats) and the east output register hold 9 beats, each read
+reserves two of them until its beats have been transferred, and a read is issued
+only while 7 or fewer are reserved. The latency without back-pressure is given
+in the specification, section 9.
 
 
 5 Scan
@@ -430,7 +431,7 @@ listed below, or it is stated that the order is free.
    * - Read and write of one accumulator address
      - Never in one cycle, because a baseline recurs once per source.
    * - Ring write and a STATUS update
-     - Order free. A read returns a sample at most 12 ring_clk cycles old
+     - Order free. A read returns a sample at most 9 ring_clk cycles old
        (section 3.4). A saturation in the cycle in which the clear reaches a
        flag may leave the flag set or clear.
    * - Two CONTROL writes back to back
@@ -452,4 +453,5 @@ listed below, or it is stated that the order is free.
    * - Ring reset during a CONTROL write
      - The write may or may not reach the core. CONTROL reads 0 afterwards.
    * - ``vis_ready`` falls with reads in flight
-     - No loss. Two FIFO entries are reserved for every read in flight.
+     - No loss. Every read reserves two of the 9 output places until its
+       beats are transferred.

@@ -287,7 +287,7 @@ source is being written into the other buffer.
 A snapshot of N sources (N of 1 to 256) runs as follows:
 
 #. The load unit issues the RUN to the Jones unit.
-#. For each source the Jones unit takes one buffer credit, reads the source
+#. For each source the Jones unit takes one buffer credit as it reads the source
    word, interpolates both beam classes and then, station by station, reads the
    gain and broadcasts J_p and JC_p. The first-source flag is set on source 0
    and the last-source flag on source N - 1.
@@ -327,7 +327,7 @@ words, and the Jones unit never writes a buffer that an engine may still read,
 because it broadcasts only against a credit.
 
 The credit loop runs as follows. The Jones unit's counter is 2 after reset. It
-takes one credit before the first word of each source or marker and waits while
+takes one credit as it reads a source word or sends a marker, and waits while
 the count is zero. Each engine pulses ``table_release`` once per buffer it
 frees. The table credit tracker keeps one count of releases per engine, and
 when all four counts are non-zero it decrements all four and sends one
@@ -344,28 +344,33 @@ one address never fall in the same cycle.
 8 Throughput
 ============
 
-An engine has ``COMPLEX_MULTIPLIERS`` complex multipliers (default 4, legal 2 to
+An engine has ``COMPLEX_MULTIPLIERS`` complex multipliers (default 3, legal 2 to
 4), built from four times as many 12 x 12 real multipliers. A term needs eight
 complex products, so the term interval is ceil(8 / ``COMPLEX_MULTIPLIERS``)
-cycles and a source takes 124 times the interval. The resulting rates are
-listed below.
+cycles and a source takes 124 times the interval. The resulting rates and the
+engine sizes from ASAP7 synthesis in the project's flow are listed below.
 
-=======================  ==============  ==================
-COMPLEX_MULTIPLIERS      Term interval   Cycles per source
-=======================  ==============  ==================
-4 (planned)              2               248
-3                        3               372
-2                        4               496
-=======================  ==============  ==================
+=======================  ==============  ==================  ================
+COMPLEX_MULTIPLIERS      Term interval   Cycles per source   Engine cells
+=======================  ==============  ==================  ================
+4                        2               248                 27,335
+3 (default)              3               372                 23,124
+2                        4               496                 not synthesized
+=======================  ==============  ==================  ================
 
-The Jones unit needs about 150 cycles per source (four cycles per station with
-four complex multipliers, plus the interpolation), so the engines set the rate.
-The drain takes at least 992 cycles per snapshot, since each drain read yields
-two beats and reads are issued at most every second cycle. The testbench
-reports ``FIGURE source_cycles``, the marginal cycles per source between two
-snapshots of different source counts in the workload run, and ``FIGURE
-planned_source_cycles``, which is 124 x ceil(8 / ``COMPLEX_MULTIPLIERS``). The
-measured figure must not exceed the planned one, nor 496.
+The default of 3 is the setting nearest the engine's planned size of 22,000
+cells. The Jones unit needs 155 cycles per source, as measured by its own
+testbench, so the engines set the rate. Its matrix products use four complex
+multipliers, and the beam interpolation has its own four 12 x 10 weight
+multipliers. The drain takes at least 992 cycles per snapshot, since each drain
+read yields two beats and reads are issued at most every second cycle.
+
+The testbench reports ``FIGURE source_cycles``, the marginal cycles per source
+between two snapshots of different source counts in the workload run, and
+``FIGURE planned_source_cycles``, which is 124 x ceil(8 /
+``COMPLEX_MULTIPLIERS``). The measured figure must not exceed the planned one,
+nor 496. The signoff bench check on the current RTL (run ``test=workload``)
+measured 372 cycles against the planned 372.
 
 
 9 Fixed latencies
@@ -403,10 +408,14 @@ Edge   Register                        Content
 4      East output register            Beat 1 on ``vis_data``
 =====  ==============================  ==========================================
 
-The output FIFO sits between the spine drain register and the east output
-register and adds no cycle while it is empty. The ``drain_read`` pulse that
-causes edge 0 leaves the top's output register at edge -2 and the engine's
-input register at edge -1.
+The spine drain register is one register per engine column, and the four are
+merged after the registers, since only one engine drains at a time. The output
+FIFO sits between the spine drain register and the east output register and
+adds no cycle while it is empty. It holds 8 beats and the east output register
+a ninth. Each drain read reserves two of these 9 places until its beats have
+left on ``vis_data``, and a read is issued only while 7 or fewer are reserved.
+The ``drain_read`` pulse that causes edge 0 leaves the top's output register at
+edge -2 and the engine's input register at edge -1.
 
 
 10 Clocks and resets
@@ -573,26 +582,31 @@ The block holds 25 macros, 5 in the Jones unit and 20 in the engines.
 13.2 Partition outlines
 -----------------------
 
-The first estimate takes 0.13 um2 per cell and a starting utilization of 54%,
-where utilization is the cell area plus the macro area over the core area. The
-cell counts are first estimates, to be replaced by the synthesized counts, and
-the outlines below follow from them and are recomputed the same way. ASAP7 rows
-are 0.27 um high and sites 0.054 um wide.
+Each partition is sized for a starting utilization of 54%, where utilization
+is the cell area plus the macro area over the core area. The engine figures are
+from ASAP7 synthesis at ``COMPLEX_MULTIPLIERS`` = 3, which reports 23,124 cells
+and 4,366 um2 including the macros. The Jones unit and top figures are first
+estimates at 0.13 um2 per cell, to be replaced by their synthesized sizes from
+the flow. ASAP7 rows are 0.27 um high and sites 0.054 um wide.
 
 ===================  =======  ==========  ===========  ==========  ===========================
 Region               Cells    Cell area   Macro area   Core        First outline
                               (um2)       (um2)        (um2)       (um)
 ===================  =======  ==========  ===========  ==========  ===========================
-``baseline_engine``  22,000   2,860       1,404        7,897       110.0 x 71.82 (266 rows),
-                                                                   54.0%
+``baseline_engine``  23,124   2,962       1,404        8,085       110.0 x 71.82 (266 rows),
+                                                                   55.3%
 ``jones_unit``       20,000   2,600       4,936        13,955      85.86 x 162.54 (1,590 sites,
                                                                    602 rows), 54.0%
 Top                  11,000   1,430       0            2,648       strips and spine, 16%
 ===================  =======  ==========  ===========  ==========  ===========================
 
-The block then holds about 119,000 cells, 53,000 of them unique. The Jones
-unit's height is set by the die's vertical stack (section 13.3) and its width by
-its area.
+The block then holds about 123,500 cells, 54,100 of them unique. The first
+engine outline was drawn for an estimate of 22,000 cells and is at 55.3% with
+the synthesized size. The flow sizes the engine core from the synthesized area
+at 54% with the same aspect ratio, which gives about 111.1 x 72.8 um, and the
+top outline of section 13.3 follows from the partition outlines that the flow
+produces. The Jones unit's height is set by the die's vertical stack and its
+width by its area.
 
 13.3 Die and regions
 --------------------
@@ -760,14 +774,18 @@ Target                                             Limit                       M
 Setup at SS, hold at SS and FF                     0 ps slack, 27 ps and       ``signoff``
                                                    10 ps uncertainty, 5% OCV
 Insertion delay, every flop and macro clock pin    595 ps                      Flat timing across both levels
+                                                                               (planned)
 Skew across both levels                            100 ps                      Flat timing across both levels
-Hold buffer area                                   under 10% of cell area      Own script
-SLVT cells                                         at most 25% of cells        Own script
-Broadcast latency, equal in all engines            at most 5 cycles            Testbench on RTL
-Drain latency without back-pressure                at most 5 cycles            Testbench on RTL
-Throughput                                         124 x term interval         Testbench figures
-                                                   cycles per source
+                                                                               (planned)
+Hold buffer area                                   under 10% of cell area      Own script (planned)
+SLVT cells                                         at most 25% of cells        Own script (planned)
+Broadcast latency, equal in all engines            at most 5 cycles            Latency script on RTL
+Drain latency without back-pressure                at most 5 cycles            Latency script on RTL
+Throughput                                         at most 496 cycles per      Testbench figures, workload run
+                                                   source, and at most
+                                                   124 x term interval
 Saturation, grid edges, zero sources               sections 2 and 6            Testbench runs
-Floorplan and scan rules                           sections 11, 13 and 14      Floorplan check in CI
+Floorplan rules                                    sections 13 and 14          Floorplan check in CI
+Scan rules                                         section 11                  Scan shift simulation (planned)
 Static IR drop                                     1% per partition, 2% top    ``signoff``
 =================================================  ==========================  ===================================
