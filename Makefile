@@ -82,15 +82,17 @@ early: $(addprefix early-,$(LEVELS))
 ci:
 	$(MAKE) check-cases lint
 	$(MAKE) -j 3 bench
+	signoff run signoff/visibility_predictor.toml -j 4 --only coverage --out $(BUILD)/signoff/coverage
 	$(MAKE) latency xcheck
 	$(MAKE) -j 3 mutants
 	$(FLOW) ci-place
 	$(FLOW) ci-selftest
-	$(FLOW) synth-jones_unit
+	$(MAKE) early-baseline_engine
+	$(FLOW) ci-views
 	signoff run signoff/jones_unit.toml \
 		--early $(BUILD)/flow/jones_unit/results/asap7/jones_unit/base/1_2_yosys.v \
 		--out $(BUILD)/signoff/early/jones_unit
-	$(MAKE) early-baseline_engine early-visibility_predictor
+	$(MAKE) early-visibility_predictor
 
 clean:
 	rm -rf $(BUILD)/signoff $(BUILD)/cases

@@ -61,6 +61,23 @@ set_input_delay  {*}$ring_side -min 0    [get_ports {ring_in_valid ring_in_data*
 set_output_delay {*}$ring_side -max 2500 [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$ring_side -min 0    [get_ports {ring_out_valid ring_out_data*}]
 
+# Scan ports, north edge. Idle in this mode, they carry the partitions'
+# 40% budget so that every port stays constrained.
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 12} {incr chain} {
+    lappend core_scan_in  [get_ports scan_in\[$chain\]]
+    lappend core_scan_out [get_ports scan_out\[$chain\]]
+}
+set_input_delay  {*}$core_side -max 355 $core_scan_in
+set_input_delay  {*}$core_side -min 0   $core_scan_in
+set_output_delay {*}$core_side -max 355 $core_scan_out
+set_output_delay {*}$core_side -min 0   $core_scan_out
+set_input_delay  {*}$ring_side -max 2000 [get_ports {scan_in[12]}]
+set_input_delay  {*}$ring_side -min 0    [get_ports {scan_in[12]}]
+set_output_delay {*}$ring_side -max 2000 [get_ports {scan_out[12]}]
+set_output_delay {*}$ring_side -min 0    [get_ports {scan_out[12]}]
+
 # ------------------------------------------------------------------
 # Asynchronous inputs and crossings
 # ------------------------------------------------------------------

@@ -25,6 +25,9 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 
+# Views of a partition from one stage, one session per corner
+views = $(foreach corner,slow fast typical,$(call orfs,$(1)) ABSTRACT_SOURCE=$(2) CORNERS=$(corner) do-generate_abstract &&) true
+
 # ------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------
@@ -46,8 +49,7 @@ place-$(1): floorplan-$(1)
 # Views of the placed partition for the top: LEF, and Liberty for
 # each corner, written in one session per corner.
 abstract-$(1): place-$(1)
-	$$(call orfs,$(1)) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
-	$$(call orfs,$(1)) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
+	$$(call views,$(1),3_place)
 
 timing-$(1):
 	$$(call orfs,$(1)) RUN_SCRIPT=$$(FLOW_DIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing run
@@ -88,3 +90,11 @@ ci-selftest:
 	! $(call orfs,$(CI_LEVEL)) RUN_SCRIPT=$(FLOW_DIR)/faults/floating_supply.tcl RUN_LOG_NAME_STEM=floating_supply run
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --level $(CI_LEVEL) --selftest \
 		--odb $(CI_RESULTS)/3_3_place_gp.odb
+
+# Early views for the top's constraint check in CI: the engine from
+# global placement, the Jones unit from its floorplan
+.PHONY: ci-views
+ci-views:
+	$(call views,baseline_engine,3_3_place_gp)
+	$(call orfs,jones_unit) floorplan
+	$(call views,jones_unit,2_floorplan)

@@ -25,6 +25,55 @@ name = "shift"
 sdc  = ["constraints/visibility_predictor.shift.sdc"]
 
 # ------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ------------------------------------------------------------------
+
+# Scan ports in func carry the partitions' 40% budget
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# Stream and ring ports keep their functional budgets in shift
+[[timing.port]]
+name      = "load_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "vis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "ring_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# Clocks and asynchronous resets
+[[timing.port]]
+name      = "*_clk"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*_rst_n"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ------------------------------------------------------------------
 # Partitions and memories
 # ------------------------------------------------------------------
 
@@ -32,13 +81,13 @@ sdc  = ["constraints/visibility_predictor.shift.sdc"]
 name = "jones_unit"
 lef  = "build/flow/jones_unit/results/asap7/jones_unit/base/jones_unit.lef"
 gds  = "build/flow/jones_unit/results/asap7/jones_unit/base/6_final.gds"
-lib  = { slow = "build/flow/jones_unit/results/asap7/jones_unit/base/jones_unit_slow.lib", fast = "build/flow/jones_unit/results/asap7/jones_unit/base/jones_unit_fast.lib" }
+lib  = { slow = "build/flow/jones_unit/results/asap7/jones_unit/base/jones_unit_slow.lib", fast = "build/flow/jones_unit/results/asap7/jones_unit/base/jones_unit_fast.lib", typical = "build/flow/jones_unit/results/asap7/jones_unit/base/jones_unit_typical.lib" }
 
 [[macro]]
 name = "baseline_engine"
 lef  = "build/flow/baseline_engine/results/asap7/baseline_engine/base/baseline_engine.lef"
 gds  = "build/flow/baseline_engine/results/asap7/baseline_engine/base/6_final.gds"
-lib  = { slow = "build/flow/baseline_engine/results/asap7/baseline_engine/base/baseline_engine_slow.lib", fast = "build/flow/baseline_engine/results/asap7/baseline_engine/base/baseline_engine_fast.lib" }
+lib  = { slow = "build/flow/baseline_engine/results/asap7/baseline_engine/base/baseline_engine_slow.lib", fast = "build/flow/baseline_engine/results/asap7/baseline_engine/base/baseline_engine_fast.lib", typical = "build/flow/baseline_engine/results/asap7/baseline_engine/base/baseline_engine_typical.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
