@@ -583,68 +583,65 @@ The block holds 25 macros, 5 in the Jones unit and 20 in the engines.
 -----------------------
 
 Each partition is sized for a starting utilization of 54%, where utilization
-is the cell area plus the macro area over the core area. The engine figures are
-from ASAP7 synthesis at ``COMPLEX_MULTIPLIERS`` = 3, which reports 23,124 cells
-and 4,366 um2 including the macros. The Jones unit and top figures are first
-estimates at 0.13 um2 per cell, to be replaced by their synthesized sizes from
-the flow. ASAP7 rows are 0.27 um high and sites 0.054 um wide.
+is the synthesized cell area plus the macro area over the core area. The
+figures below come from ASAP7 synthesis in the project's flow (run P3), with
+``COMPLEX_MULTIPLIERS`` = 3. Each core is surrounded by a 1.08 um margin, and
+its aspect ratio is chosen so that the top comes out at 2:1 (section 13.3).
+ASAP7 rows are 0.27 um high and sites 0.054 um wide.
 
-===================  =======  ==========  ===========  ==========  ===========================
-Region               Cells    Cell area   Macro area   Core        First outline
-                              (um2)       (um2)        (um2)       (um)
-===================  =======  ==========  ===========  ==========  ===========================
-``baseline_engine``  23,124   2,962       1,404        8,085       110.0 x 71.82 (266 rows),
-                                                                   55.3%
-``jones_unit``       20,000   2,600       4,936        13,955      85.86 x 162.54 (1,590 sites,
-                                                                   602 rows), 54.0%
-Top                  11,000   1,430       0            2,648       strips and spine, 16%
-===================  =======  ==========  ===========  ==========  ===========================
+===================  =======  ===========  ===========  ===============  ================
+Region               Cells    Synthesized  Macro area   Core (um)        Die (um)
+                              area (um2)   (um2)
+===================  =======  ===========  ===========  ===============  ================
+``baseline_engine``  22,987   4,345        1,404        109.67 x 73.71   111.86 x 75.99
+``jones_unit``       30,989   8,755        4,935        97.36 x 168.48   99.57 x 170.87
+Top (own cells)      9,541    3,005        0            strips, spine    366.66 x 183.33
+===================  =======  ===========  ===========  ===============  ================
 
-The block then holds about 123,500 cells, 54,100 of them unique. The first
-engine outline was drawn for an estimate of 22,000 cells and is at 55.3% with
-the synthesized size. The flow sizes the engine core from the synthesized area
-at 54% with the same aspect ratio, which gives about 111.1 x 72.8 um, and the
-top outline of section 13.3 follows from the partition outlines that the flow
-produces. The Jones unit's height is set by the die's vertical stack and its
-width by its area.
+The block holds 4 x 22,987 + 30,989 + 9,541 = 132,478 cells, 11% above the
+planned 119,000; the Jones unit is 55% above its planned 20,000 cells. The top's
+outline counts the partitions as macros.
+
+The engine height h sets the die. The Jones unit spans both engine rows and
+the spine, so it is 2h + 18.9 um tall, and its width follows from its area.
+With engine and Jones die areas of about 8,500 and 17,000 um2, the die width
+(margins, west strip, Jones unit, two channels, two engine columns, east end)
+equals twice the die height (margins, south strip, two engine rows, spine) at
+h = 76 um, which gives the outlines above.
 
 13.3 Die and regions
 --------------------
 
 The outline is a 2:1 rectangle, wide east-west, with data flowing from west to
-east. The first outline is 349.28 x 174.64 um (61,000 um2). It is a first
-estimate, to be replaced by the outline that the synthesized sizes give, and is
-fixed at RTL freeze. From south to north the die holds a 2 um margin, the south
-strip of 8.1 um (30 rows), the south engine row of 71.82 um, the spine of
-18.9 um (70 rows), the north engine row and a 2 um margin. From west to east it
-holds a 2 um margin, the west strip of 9 um, the Jones unit, a 12 um channel,
-the west engine column of 110 um, a 12 um channel, the east engine column and an
-east end of 8.42 um that includes the 2 um margin. The regions of the first
-outline are listed below, with the origin at the die's south-west corner.
+east: 366.66 x 183.33 um (67,220 um2), from run P3. It is fixed at RTL freeze.
+From south to north the die holds a 2.16 um margin, the south strip of 8.1 um
+(30 rows), the south engine row, the spine of 18.8 um, the north engine row and
+a 2.16 um margin. From west to east it holds a 2.16 um margin, the west strip
+of 9 um, the Jones unit, a 12 um channel, the west engine column, a 12 um
+channel, the east engine column, an east end of 6 um and the 2.16 um margin.
+The regions are listed below, with the origin at the die's south-west corner.
 
-================  ========================  =======================================
-Region            Lower left to upper       Contents
+================  ===========================  =======================================
+Region            Lower left to upper          Contents
                   right (um)
-================  ========================  =======================================
-South strip       (2, 2) to (347.28, 10.1)  Clock root at mid-south, clock branch
-West strip        (2, 10.1) to (11,         Load unit, and at its north end the ring
-                  172.64)                   node and reset synchronizers
-``u_jones``       (11, 10.1), N             85.86 x 162.54
-Spine             (96.86, 81.92) to         Broadcast stations, credit tracker,
-                  (347.28, 100.82)          drain and output FIFO
-``u_engine0``     (108.86, 100.82), N       West column, north row
-``u_engine1``     (108.86, 10.1), FS        West column, south row
-``u_engine2``     (230.86, 100.82), N       East column, north row
-``u_engine3``     (230.86, 10.1), FS        East column, south row
-================  ========================  =======================================
+================  ===========================  =======================================
+South strip       (2.16, 2.16) to              Clock root at mid-south, clock branch
+                  (364.50, 10.26)
+West strip        (2.16, 10.26) to             Load unit, and at its north end the ring
+                  (11.18, 181.17)              node and reset synchronizers
+``u_jones``       (11.18, 10.27), N            99.57 x 170.87
+Spine             (110.75, 86.25) to           Broadcast stations, credit tracker,
+                  (364.50, 105.03)             drain and output FIFO
+``u_engine0``     (122.78, 105.03), N          West column, north row
+``u_engine1``     (122.78, 10.26), FS          West column, south row
+``u_engine2``     (246.62, 105.03), N          East column, north row
+``u_engine3``     (246.62, 10.26), FS          East column, south row
+================  ===========================  =======================================
 
 The south engines are mirrored about the x axis so that every engine's pin edge
-faces the spine. The Jones unit's mid-height (91.37 um) matches the spine's
-centre line, so its broadcast port faces station 1 directly. The west strip,
-the south strip and the spine join through the two channels, so the top is one
-connected region with cell rows throughout. The strips and spine offer about
-8,990 um2 of rows for the top's 1,430 um2 of cells. Channels without logic are
-at most 12 um wide.
+faces the spine. The west strip, the south strip and the spine join through the
+channels, so the top is one connected region with cell rows throughout.
+Channels without logic are at most 12 um wide.
 
 13.4 Macro placement
 --------------------
@@ -654,7 +651,7 @@ FS are legal. In each engine the five macros stand in a row along the edge away
 from the spine, station tables at the west end and accumulators at the east
 end. They are placed FS or S so that their clock and control pins face the logic
 band, and two neighbours share one pin channel of about 12 um. The row takes
-41.8 um of macros and two channels within the 110 um width, and leaves a logic
+41.8 um of macros and two channels within the 109.67 um core width, and leaves a logic
 band of about 38 um that runs west to east from the broadcast pins through the
 multipliers to the adders and the drain pins. In the Jones unit the three
 ``fakeram_256x128`` stand along the north edge, placed FS or S for the same
