@@ -91,12 +91,14 @@ class Case:
             for word in chunk:
                 self.beat(word)
 
-    def load_tables(self, beams, gains, sources):
-        self.write(0x100, beams[0])
-        self.write(0x200, beams[1])
-        self.write(0x300, gains)
+    def load_tables(self, beams, gains, sources, last=None):
+        tables = [(0x100, beams[0]), (0x200, beams[1]), (0x300, gains)]
         if sources:
-            self.write(0x000, sources)
+            tables.append((0x000, sources))
+        if last is not None:
+            tables.sort(key=lambda table: table[0] == last)
+        for address, words in tables:
+            self.write(address, words)
 
     def run(self, sources, class_map=None, count_field=None):
         if class_map is None:
@@ -174,7 +176,15 @@ def case_stalls():
     case = Case("stalls", 202)
     rng = case.rng
     case.segment()
-    case.load_tables(random_beams(rng), random_gains(rng), random_sources(rng, 16))
+
+    # Gains go last, so a gain write enable left on would block the gain reads
+    # of this RUN. Source 0 also reads the last gain address (station 31,
+    # cluster 3).
+    beams = random_beams(rng)
+    gains = random_gains(rng)
+    sources = random_sources(rng, 16)
+    sources[0] |= 0x3 << 112
+    case.load_tables(beams, gains, sources, last=0x300)
     case.run(7)
 
     # ignored opcodes and the unused address range
@@ -207,8 +217,14 @@ def case_edges():
     case.load_tables([[full] * 256, [full] * 256], [full] * 128, sources)
     case.run(3, 0xFFFFFFFF)
 
-    # 3, 0, 1 sources
-    case.load_tables(random_beams(rng), random_gains(rng), random_sources(rng, 8))
+    # 3, 0, 1 sources right after a beam class 1 write, for the same reason as
+    # the gains in the stalls case. Source 0 points at 15.0, the last class 1
+    # address.
+    beams = random_beams(rng)
+    gains = random_gains(rng)
+    sources = random_sources(rng, 8)
+    sources[0] = sources[0] & ~(0xFFFF << 96) | 0xF8F8 << 96
+    case.load_tables(beams, gains, sources, last=0x200)
     case.run(3)
     case.run(0)
     case.run(1)
@@ -298,6 +314,13 @@ def case_sweep():
     case.segment()
     case.load_tables(random_beams(rng), random_gains(rng), random_sources(rng, 4))
     case.run(4)
+
+    # one source cut by a core reset, then an empty snapshot
+    case.segment()
+    case.load_tables(random_beams(rng), random_gains(rng), random_sources(rng, 1))
+    case.run(1)
+    case.segment()
+    case.run(0)
     return case
 
 

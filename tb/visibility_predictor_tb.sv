@@ -25,6 +25,9 @@ module visibility_predictor_tb;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int RING_RESET_CYCLES = 8;
 
+  // From a RUN beat to the middle of its first source's broadcast
+  localparam int BROADCAST_RESET_CYCLES = 80;
+
   localparam logic [31:0] IDENTITY = 32'h42505631;
 
   localparam logic [1:0] STATUS_OK          = 2'd0;
@@ -957,6 +960,19 @@ module visibility_predictor_tb;
     send_segments(0, 0);
     wait_idle(100000);
     check_status(1, snapshot_flags(0));
+
+    // Core reset over successive cycles of a source's broadcast, then an empty
+    // snapshot. A reset between the two JC rows leaves a JC tag in the Jones
+    // result pipeline, and the marker must still go out alone.
+    for (int offset = 0; offset < 8; offset++) begin
+      send_segments(1, 1);
+      wait (send_index == send_end);
+      core_wait(BROADCAST_RESET_CYCLES + offset);
+      core_reset(CORE_RESET_CYCLES);
+      send_segments(2, 2);
+      wait_idle(20000);
+    end
+    check_status(1, 5'd0);
   endtask
 
   // ----------------------------------------------------------------

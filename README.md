@@ -35,7 +35,7 @@ that produced it.
 | Broadcast latency | at most 5 cycles, equal in all engines | 4 in each engine | B1, measure_latency.py | 1b8c23d |
 | Drain latency | at most 5 cycles | 3 (beat 0), 4 (beat 1) | B1, measure_latency.py | 1b8c23d |
 | Coverage | 90% of lines and branches | 99.5% lines, 99.0% branches | B1 | 1b8c23d |
-| Mutants caught | 85% overall, 70% control | engine 29/30, 18/20; Jones 28/30, 17/20; top 29/30, 20/20 | B1 | 1b8c23d |
+| Mutants caught | 85% overall, 70% control | engine 29/30, 18/20; Jones 29/30, 19/20; top 29/30, 20/20 | B1, B1b | 1b8c23d |
 | Reset state of control outputs | none unknown | none unknown (RTL) | B1, reset_xcheck.py | 1b8c23d |
 | Placed setup WNS at SS | no worse than -45 ps | engine -17.7, Jones +14.9, top +141.0 ps | P3 | cd4b39e |
 | SLVT cells | at most 25% | engine 13.3%, Jones 11.9%, top 15.1% (placed) | P3 | cd4b39e |
