@@ -8,7 +8,7 @@ LEVELS := baseline_engine jones_unit visibility_predictor
 BUILD  := build
 FLOW   := $(MAKE) --no-print-directory -f flow/Makefile
 
-.PHONY: all cases check-cases lint bench mutants early latency xcheck ci place signoff clean
+.PHONY: all cases check-cases lint bench mutants early latency xcheck ci place route cell-mix signoff clean
 
 all: bench
 
@@ -50,6 +50,16 @@ latency:
 xcheck:
 	python3 scripts/reset_xcheck.py
 
+# Gate-level checks of the routed netlists, or of another stage
+NETLIST_STAGE ?= 6_final
+
+.PHONY: xcheck-netlist
+xcheck-netlist:
+	python3 scripts/reset_xcheck.py --netlist --stage $(NETLIST_STAGE)
+
+scan-shift-%:
+	python3 scripts/scan_shift.py --level $* --stage $(NETLIST_STAGE)
+
 # ------------------------------------------------------------------
 # Physical design
 # ------------------------------------------------------------------
@@ -61,6 +71,20 @@ place:
 	$(FLOW) place-baseline_engine abstract-baseline_engine
 	$(FLOW) place-jones_unit abstract-jones_unit
 	$(FLOW) place-visibility_predictor
+
+# Every level to GDS. The partitions run side by side, each with its
+# views written one corner a session, and the top follows on them.
+part-baseline_engine part-jones_unit: part-%:
+	$(FLOW) final-$* views-$*
+
+route:
+	$(MAKE) -j 2 part-baseline_engine part-jones_unit
+	$(FLOW) final-visibility_predictor
+
+# Hold-buffer area and threshold mix of the routed levels
+cell-mix:
+	openroad -python -exit scripts/cell_mix.py \
+		$(foreach level,$(LEVELS),--odb $(level)=$(BUILD)/flow/$(level)/results/asap7/$(level)/base/6_final.odb)
 
 # Constraints and taps of each level before routing
 early-baseline_engine early-jones_unit: early-%:
@@ -74,6 +98,37 @@ early-visibility_predictor:
 		--out $(BUILD)/signoff/early/visibility_predictor
 
 early: $(addprefix early-,$(LEVELS))
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+signoff-%:
+	signoff run signoff/$*.toml -j 8 --out $(BUILD)/signoff/full/$*
+
+# From a clean checkout: every level to GDS, the command at every
+# level, then the project's own checks. Every check runs, and the
+# target fails if any of them failed.
+OWN_CHECKS := $(addprefix scan-shift-,$(LEVELS)) xcheck-netlist flat-timing cell-mix
+
+signoff:
+	$(MAKE) route
+	$(MAKE) -k $(addprefix signoff-,$(LEVELS)) $(OWN_CHECKS)
+
+# ------------------------------------------------------------------
+# Flat timing of the routed levels
+# ------------------------------------------------------------------
+
+.PHONY: flat-timing latency-table
+
+# Insertion delay, skew and boundary slack at SS and FF, top and
+# partitions flat
+flat-timing:
+	python3 scripts/flat_timing.py
+
+# Pin-to-sink latency of each partition alone
+latency-table:
+	python3 scripts/flat_timing.py --latency-table $(BUILD)/flat_timing/latency_table.rst
 
 # ------------------------------------------------------------------
 # Continuous integration

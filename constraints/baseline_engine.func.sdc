@@ -44,7 +44,11 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
 set inputs  [all_inputs -no_clocks]
 set outputs [all_outputs]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A hand-off view is written without the driver (VIEW_NO_DRIVER): the
+# model would count its delay into every arc
+if {![info exists ::env(VIEW_NO_DRIVER)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 $outputs
 
 # Every port is registered on both sides, and the outside owns 40%

@@ -9,8 +9,9 @@ BUILD_DIR    ?= $(PROJECT_ROOT)/build/flow
 FLOW_HOME    ?= /opt/orfs/flow
 LEVELS       := baseline_engine jones_unit visibility_predictor
 
-# One run at a time, with a fixed thread count
-NUM_CORES := 8
+# One run at a time per level, with a fixed thread count; two levels
+# can run side by side on 15 cores
+NUM_CORES := 7
 .NOTPARALLEL:
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line
@@ -35,6 +36,7 @@ views = $(foreach corner,slow fast typical,$(call orfs,$(1)) ABSTRACT_SOURCE=$(2
 # Pattern rules never match phony targets, so each level gets its own
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) timing-$(1) check-$(1) clean-$(1)
+.PHONY: cts-$(1) route-$(1) final-$(1) views-$(1)
 
 synth-$(1):
 	$$(call orfs,$(1)) synth
@@ -50,6 +52,23 @@ place-$(1): floorplan-$(1)
 # each corner, written in one session per corner.
 abstract-$(1): place-$(1)
 	$$(call views,$(1),3_place)
+
+# Clock tree with the scan chains stitched ahead of it, then routing
+# and the final database, GDS and extracted parasitics
+cts-$(1): place-$(1)
+	$$(call orfs,$(1)) cts
+
+route-$(1): cts-$(1)
+	$$(call orfs,$(1)) route
+
+final-$(1): route-$(1)
+	$$(call orfs,$(1)) finish
+
+# Hand-off views of the routed partition: LEF, and Liberty for each
+# corner from a session of its own
+views-$(1):
+	$$(foreach corner,slow fast typical,$$(call orfs,$(1)) CORNERS=$$(corner) VIEW_SOURCE=6_final \
+		RUN_SCRIPT=$$(FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$(corner) run &&) true
 
 timing-$(1):
 	$$(call orfs,$(1)) RUN_SCRIPT=$$(FLOW_DIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing run

@@ -33,9 +33,11 @@ export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_SCRIPT           = $(FLOW_DIR)/scripts/synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 888.9
 
-# The stock full-adder map gives slow carry chains at this period
+# The stock full-adder map gives slow carry chains at this period.
+# Booth multipliers took the engine's partial products from -17.7 to
+# +6.5 ps after placement, for 3% more cells.
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS     = -noabc
+export SYNTH_ARGS     = -noabc -booth
 
 # ------------------------------------------------------------------
 # Constraints
@@ -66,3 +68,22 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/repair_placed.tcl
 export PLACE_DENSITY        = 0.65
 export HOLD_SLACK_MARGIN    = 10
 export MIN_ROUTING_LAYER    = M2
+
+# Clock wires on M5 in every estimate, and M8 and M9 resistance
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/set_rc.tcl
+
+# ------------------------------------------------------------------
+# Scan and clock tree
+# ------------------------------------------------------------------
+
+# Chains are stitched by placement ahead of the tree (pre_cts.tcl).
+# After the tree the SDC is read again, since port budgets follow
+# the tree, and setup and hold are repaired there (post_cts.tcl).
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC              = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).func.sdc
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# Two chains on core_clk, the partitions' default
+export SCAN_CHAINS ?= scan_in[0] scan_out[0] core_clk scan_in[1] scan_out[1] core_clk

@@ -25,6 +25,11 @@ def main():
     parser.add_argument("--outputs", default="load_credit,vis_valid,vis_last,ring_out_valid",
                         help="comma-separated control outputs to check")
     parser.add_argument("--build", default=str(ROOT / "build" / "reset_xcheck"), help="build directory")
+    parser.add_argument("--netlist", action="store_true",
+                        help="run on the top and partition netlists with the cell models")
+    parser.add_argument("--stage", default="6_final", help="ORFS result whose netlists are used")
+    parser.add_argument("--netlist-file", action="append", default=[],
+                        help="netlist to use instead of the stage results (repeat for each module)")
     args = parser.parse_args()
 
     for tool in ("iverilog", "vvp"):
@@ -35,11 +40,27 @@ def main():
     design = json.loads((ROOT / "designs" / "visibility_predictor.json").read_text())
     memories = sorted(str(p.relative_to(ROOT)) for p in (ROOT / "rtl" / "memories").glob("*.sv"))
     sources = memories + design["files"] + ["tests/reset_xcheck_tb.sv"]
+    image_name = "reset_xcheck.vvp"
+
+    # Netlists with the cell models, whose flops start at X
+    if args.netlist:
+        import scan_shift
+        try:
+            netlists = [Path(path).resolve() for path in args.netlist_file] or \
+                scan_shift.level_netlists("visibility_predictor", args.stage)
+            models = scan_shift.cell_models()
+        except scan_shift.NetlistError as error:
+            print(f"FAIL: {error}")
+            return 1
+        for path in netlists:
+            print(f"netlist {path}")
+        sources = [str(models)] + memories + [str(path) for path in netlists] + ["tests/reset_xcheck_tb.sv"]
+        image_name = "reset_xcheck_netlist.vvp"
 
     # compile
     build = Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
-    image = build / "reset_xcheck.vvp"
+    image = build / image_name
     command = ["iverilog", "-g2012", "-s", "reset_xcheck_tb", "-o", str(image)] + sources
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0:

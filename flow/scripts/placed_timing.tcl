@@ -11,7 +11,7 @@ read_db $::env(RESULTS_DIR)/3_place.odb
 # Functional mode with scan_en held low, not the flow's own view
 unset -nocomplain ::env(SCAN_EN_FREE)
 read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME).func.sdc
-source $::env(SET_RC_TCL)
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------

@@ -27,7 +27,9 @@ opt -purge
 # Registers with an enable and no synchronous reset get an ICG.
 # Its SE pin is tied low here and moved to scan_en at floorplan.
 # Enables of fewer than four bits keep their feedback mux.
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+if {![env_var_equals SYNTH_CLOCK_GATES 0]} {
+  clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+}
 tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:ICGx1_ASAP7_75t_R
 
 if {[env_var_exists_and_non_empty LATCH_MAP_FILE]} {

@@ -25,11 +25,23 @@ export ADDITIONAL_LIBS = $(macro_libs) $(foreach part,$(PARTITIONS),$(call parti
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(macro_libs) \
                          $(foreach part,$(PARTITIONS),$(call partition_view,$(part),_fast.lib))
 
+# The clock tree delays each partition pin by its view's latency
+export PARTITION_SLOW_LIBS = $(foreach part,$(PARTITIONS),$(call partition_view,$(part),_slow.lib))
+
 # The partitions' own RTL stays out, so that the reader binds them to
 # their Liberty views. Read as source, their internal parameters
 # reach the black boxes and stop elaboration.
 export VERILOG_FILES = $(filter-out $(foreach part,$(PARTITIONS),%/$(part).sv), \
                          $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+# No clock gates at the top. The tree builder puts every gate on the
+# partitions' macro tree and hangs a tree of its own below each, which
+# put the top's flops 370 ps after the partition pins.
+export SYNTH_CLOCK_GATES = 0
 
 # ------------------------------------------------------------------
 # Floorplan and grid
@@ -42,6 +54,17 @@ export PDN_TCL           = $(FLOW_DIR)/scripts/pdn_top.tcl
 export MACRO_PLACE_HALO  = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+# Two core chains and one ring chain of the top's own flops. The
+# first stage of every synchronizer stays off the chains, so that no
+# scan path leads into it.
+export SCAN_CHAINS  = scan_in[10] scan_out[10] core_clk scan_in[11] scan_out[11] core_clk \
+                      scan_in[12] scan_out[12] ring_clk
+export SCAN_EXCLUDE = *u_sync.meta*
 
 # ------------------------------------------------------------------
 # Routing

@@ -27,15 +27,19 @@ set east_end    6.0
 set south_strip 8.1
 set spine       18.9
 set site_width  0.054
+
+# Partitions start on a common multiple of the site and the M5 track
+# pitch, so that their M5 pins stay on the top's tracks
+set block_pitch 0.432
 set row_height  0.27
 
 # ------------------------------------------------------------------
 # West to east
 # ------------------------------------------------------------------
 
-set jones_x   [snap [expr {$margin + $west_strip}] $site_width]
-set column0_x [snap [expr {$jones_x + $jones_width + $channel}] $site_width]
-set column1_x [snap [expr {$column0_x + $engine_width + $channel}] $site_width]
+set jones_x   [snap [expr {$margin + $west_strip}] $block_pitch]
+set column0_x [snap [expr {$jones_x + $jones_width + $channel}] $block_pitch]
+set column1_x [snap [expr {$column0_x + $engine_width + $channel}] $block_pitch]
 set die_width [snap [expr {$column1_x + $engine_width + $east_end + $margin}] $site_width]
 
 # ------------------------------------------------------------------

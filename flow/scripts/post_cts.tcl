@@ -1,0 +1,264 @@
+# ------------------------------------------------------------------
+# post_cts.tcl
+# Memory clock pins, constraints and repair after the clock tree
+# ------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# Memory clock pins
+# ------------------------------------------------------------------
+
+# Each memory gets a buffer of its own, driven from the same net as
+# the nearest leaf buffer of its own clock's register tree, so that
+# its clock pins see the registers' latency without loading that
+# leaf. The search follows tree buffers only: a leaf behind a clock
+# gate would gate the memory's clock with a foreign enable.
+proc leaf_drivers {root} {
+  set found {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      } elseif {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+    if {$registers == 0} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend found [$iterm getInst]
+      }
+    }
+  }
+  return $found
+}
+
+set memories {}
+foreach pin $::memory_clock_pins {
+  lassign $pin inst_name mterm net_name
+  dict lappend memories [list $inst_name $net_name] $mterm
+}
+
+set hung 0
+set memory_buffers {}
+dict for {key mterms} $memories {
+  lassign $key inst_name net_name
+  set inst [$block findInst $inst_name]
+  set root [$block findNet $net_name]
+  lassign [[$inst findITerm [lindex $mterms 0]] getAvgXY] ok px py
+
+  # Nearest leaf buffer of this clock
+  set best ""
+  set best_distance 0
+  foreach driver [leaf_drivers $root] {
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+
+  # Without a register tree under the net, the pins go back on it
+  if {$best eq ""} {
+    foreach mterm $mterms {
+      [$inst findITerm $mterm] connect $root
+    }
+    puts "Memory clock $inst_name back on $net_name, which has no register tree"
+    continue
+  }
+
+  set name   memclk_[incr hung]
+  dict set memory_buffers $inst_name ${name}_buf
+  set buffer [odb::dbInst_create $block [$best getMaster] ${name}_buf]
+  set net    [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach mterm $mterms {
+    [$inst findITerm $mterm] connect $net
+  }
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  puts [format "Memory clock %s (%s) on %s beside %s, %.1f um from the pins" $inst_name $mterms \
+    ${name}_buf [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+global_connect
+detailed_placement
+
+# ------------------------------------------------------------------
+# Constraints after the tree
+# ------------------------------------------------------------------
+
+# Port budgets follow the built tree: the SDC measures the registers'
+# mean arrival once ::clock_tree_built is set.
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+
+# scan_en is left free in the flow only so that shift paths get hold
+# repair. Both signed-off modes hold it constant, so its own paths to
+# the SE pins are never judged and need no repair buffers.
+if {[info exists ::env(SCAN_EN_FREE)]} {
+  set_false_path -from [get_ports scan_en]
+}
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Clock pin delays
+# ------------------------------------------------------------------
+
+# Memories and partitions sit at the end of a clock branch of their
+# own (the memory buffers above, the tree builder's macro tree at the
+# top). Each such branch gets a buffer chain ahead of its pins, so
+# that the registers behind the pins meet the mean latency of the
+# level's own registers at SS: for a memory the pin itself, for a
+# partition the pin plus the mean of its view's clock tree paths.
+proc view_latency {lib} {
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  set values {}
+  set pattern {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"}
+  foreach kind {min max} {
+    if {![regexp $kind$pattern $text -> value]} {
+      utl::error FLW 932 "No ${kind}_clock_tree_path in $lib"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+proc pin_latency {pin} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+  return [expr {[dict get $times core_clk slow] * 1e12}]
+}
+
+# A chain of count buffers between the pins' net and the pins
+proc delay_pins {iterms count prefix} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set net    [[lindex $iterms 0] getNet]
+  lassign [[lindex $iterms 0] getAvgXY] ok x y
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block $master ${prefix}_$i]
+    set output [odb::dbNet_create $block ${prefix}_${i}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+}
+
+set target [mean_clock_arrival core_clk slow]
+set delayed {}
+
+# Memories. A memory later than the registers by more than half a
+# buffer moves its buffer up the tree, a level at a time.
+dict for {key mterms} $memories {
+  set inst [$block findInst [lindex $key 0]]
+  set pin  [$inst getName]/[lindex $mterms 0]
+  set buffer NULL
+  if {[dict exists $memory_buffers [lindex $key 0]]} {
+    set buffer [$block findInst [dict get $memory_buffers [lindex $key 0]]]
+  }
+  set before [pin_latency $pin]
+  while {$buffer ne "NULL" && $before - $target > 14.0} {
+    set input  [$buffer findITerm A]
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set upper [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    estimate_parasitics -placement
+    set after [pin_latency $pin]
+    puts [format "Memory %s: buffer moved above %s, pin %.0f to %.0f ps" [$inst getName] [$driver getName] $before $after]
+    set before $after
+  }
+  set count [expr {int(round(($target - $before) / 28.0))}]
+  puts [format "Memory %s: pin %.0f ps, registers %.0f ps, %d buffers" [$inst getName] $before $target [expr {max($count, 0)}]]
+  if {$count > 0} {
+    set iterms {}
+    foreach mterm $mterms {
+      lappend iterms [$inst findITerm $mterm]
+    }
+    delay_pins $iterms $count [string map {[ _ ] _ . _} [$inst getName]]_clock_delay
+    lappend delayed $pin
+  }
+}
+
+# Partitions
+if {[info exists ::env(PARTITION_SLOW_LIBS)]} {
+  foreach lib $::env(PARTITION_SLOW_LIBS) {
+    set master_name [regsub {_slow\.lib$} [file tail $lib] ""]
+    set internal [view_latency $lib]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master_name} continue
+      set pin    [$inst getName]/core_clk
+      set before [pin_latency $pin]
+      set count  [expr {int(round(($target - $internal - $before) / 28.0))}]
+      puts [format "Partition %s: pin %.0f ps, view %.0f ps, registers %.0f ps, %d buffers" \
+        [$inst getName] $before $internal $target [expr {max($count, 0)}]]
+      if {$count > 0} {
+        delay_pins [list [$inst findITerm core_clk]] $count [string map {[ _ ] _ . _} [$inst getName]]_clock_delay
+        lappend delayed $pin
+      }
+    }
+  }
+}
+
+if {[llength $delayed] > 0} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  foreach pin $delayed {
+    puts [format "Clock pin %s now at %.0f ps" $pin [pin_latency $pin]]
+  }
+}
+
+puts "Before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+# Setup first, then hold at every corner with the flow's margin.
+# Rebuffering is left out: on the engine it strung 30 buffers in
+# series on a multiplier path and left it 49 ps short.
+repair_timing_helper -setup -sequence unbuffer,sizeup,swap,vt_swap,clone
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+puts "After repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max

@@ -1,0 +1,230 @@
+# ------------------------------------------------------------------
+# scan_stitch.tcl
+# Scan chains stitched by placement
+# ------------------------------------------------------------------
+#
+# Sourced before the clock tree, once the scan flops are placed.
+# SCAN_CHAINS lists the chains of this level as triples of scan input
+# port, scan output port and clock port. The scan flops of each clock
+# domain are ordered in a serpentine over bands of rows and split in
+# equal runs among the domain's chains. SDFH has only QN, so every
+# stage inverts; the chain file gives each chain's length.
+#
+# Flops that match SCAN_EXCLUDE (the first stage of each
+# synchronizer) stay off the chains, with SI tied low, so that no
+# scan path leads into a synchronizer.
+#
+# The chain file, RESULTS_DIR/scan_chains.txt, has one line a flop:
+# chain number, position, instance name.
+
+namespace eval scan_stitch {
+  variable band_rows 5
+  variable max_length 2000
+}
+
+proc scan_stitch::clock_root {net} {
+  # Follow a clock net back through clock gates and buffers to a port
+  set seen {}
+  while {$net ne "NULL"} {
+    if {[lsearch -exact $seen [$net getName]] >= 0} break
+    lappend seen [$net getName]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq ""} break
+    set next "NULL"
+    foreach pin {CLK A} {
+      set iterm [$driver findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc scan_stitch::port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 921 "No port $name for a scan chain"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_scan_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# A scan output port leaves its tie cell and is driven from the last
+# flop through a buffer of its own, like every other port
+proc scan_stitch::drive_port {block name net last} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 922 "No port $name for a scan chain"
+  }
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+  }
+
+  # The tie cell and any port buffer behind it go with the old net
+  while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] <= 1} {
+    set next "NULL"
+    foreach iterm [$old getITerms] {
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(TIE|BUF)} $master]} {
+        utl::error FLW 927 "Port $name was driven by $master, not a tie cell"
+      }
+      set input [$inst findITerm A]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $old
+    set old $next
+  }
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  regsub -all {[][]} $name _ base
+  set buffer [odb::dbInst_create $block $master ${base}buffer]
+  set output [odb::dbNet_create $block ${base}net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $bterm connect $output
+  lassign [$last getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+proc scan_stitch::serpentine {flops block} {
+  variable band_rows
+  set micron [$block getDbUnitsPerMicron]
+  set row    [[[lindex [$block getRows] 0] getSite] getHeight]
+  set band   [expr {$band_rows * $row}]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set b [expr {$y / $band}]
+    set key [expr {$b % 2 == 0 ? $x : -$x}]
+    lappend keyed [list $b $key [$inst getName] $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+    lappend ordered [lindex $item 3]
+  }
+  return $ordered
+}
+
+proc scan_stitch::run {} {
+  variable max_length
+  set block [ord::get_db_block]
+  if {![info exists ::env(SCAN_CHAINS)] || [llength $::env(SCAN_CHAINS)] % 3 != 0} {
+    utl::error FLW 923 "SCAN_CHAINS must list triples of scan in, scan out and clock port"
+  }
+  set exclude {}
+  if {[info exists ::env(SCAN_EXCLUDE)]} {
+    set exclude $::env(SCAN_EXCLUDE)
+  }
+
+  # Scan flops of this level by clock domain
+  set domains {}
+  set excluded 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set skip 0
+    foreach pattern $exclude {
+      if {[string match $pattern [$inst getName]]} { set skip 1 }
+    }
+    if {$skip} { incr excluded; continue }
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    if {$root eq ""} {
+      utl::error FLW 924 "Scan flop [$inst getName] has no clock port"
+    }
+    dict lappend domains $root $inst
+  }
+
+  # Chains of each domain
+  set chains {}
+  foreach {si so clock} $::env(SCAN_CHAINS) {
+    dict lappend chains $clock [list $si $so]
+  }
+  foreach clock [dict keys $domains] {
+    if {![dict exists $chains $clock]} {
+      utl::error FLW 925 "Clock $clock has [llength [dict get $domains $clock]] scan flops and no chain"
+    }
+  }
+
+  set out [open $::env(RESULTS_DIR)/scan_chains.txt w]
+  puts $out "# Scan chains of [$block getName], written by flow/scripts/scan_stitch.tcl"
+  puts $out "# chain scan_in scan_out clock position instance"
+  set ties {}
+  set number 0
+  dict for {clock ports} $chains {
+    set flops {}
+    if {[dict exists $domains $clock]} {
+      set flops [serpentine [dict get $domains $clock] $block]
+    }
+    set count  [llength $ports]
+    set total  [llength $flops]
+    set start  0
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $ports $i] si so
+      set end   [expr {($total * ($i + 1)) / $count}]
+      set chain [lrange $flops $start [expr {$end - 1}]]
+      set start $end
+      if {[llength $chain] > $max_length} {
+        utl::error FLW 926 "Chain $si has [llength $chain] flops, over $max_length"
+      }
+      set net [port_net $block $si]
+      set position 0
+      foreach inst $chain {
+        set iterm [$inst findITerm SI]
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+          lappend ties $old
+          $iterm disconnect
+        }
+        $iterm connect $net
+        puts $out "$number $si $so $clock $position [$inst getName]"
+        incr position
+        set qn [$inst findITerm QN]
+        set net [$qn getNet]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+          $qn connect $net
+        }
+      }
+      drive_port $block $so $net [lindex $chain end]
+      puts "Scan chain $number: $si to $so on $clock, [llength $chain] flops"
+      incr number
+    }
+  }
+  close $out
+
+  # Tie cells left without a load
+  set removed 0
+  foreach net [lsort -unique $ties] {
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+    foreach iterm [$net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+      incr removed
+    }
+    odb::dbNet_destroy $net
+  }
+  puts "Scan stitch: $number chains, $excluded flops kept off the chains, $removed tie cells removed"
+}
+
+scan_stitch::run
