@@ -104,7 +104,7 @@ early: $(addprefix early-,$(LEVELS))
 # ------------------------------------------------------------------
 
 signoff-%:
-	signoff run signoff/$*.toml -j 8 --out $(BUILD)/signoff/full/$*
+	signoff run signoff/$*.toml -j 8 --record --out $(BUILD)/signoff/full/$*
 
 # From a clean checkout: every level to GDS, the command at every
 # level, then the project's own checks. Every check runs, and the
@@ -128,7 +128,7 @@ flat-timing:
 
 # Pin-to-sink latency of each partition alone
 latency-table:
-	python3 scripts/flat_timing.py --latency-table $(BUILD)/flat_timing/latency_table.rst
+	python3 scripts/flat_timing.py --latency-table doc/latency_table.rst
 
 # ------------------------------------------------------------------
 # Continuous integration

@@ -87,9 +87,11 @@ them, and a case that no run contains yet is marked as not yet tested.
      - medium
      - Datapath registers carry no reset and take the gates. The scan script
        connects every SE pin to ``scan_en``. The four-state reset simulation
-       runs on the RTL, and a run on the netlist is planned.
-     - Scan shift simulation through every chain with the functional enables
-       low (planned). ``scripts/reset_xcheck.py`` on the RTL.
+       runs on the RTL and on the routed netlists.
+     - ``scripts/scan_shift.py`` through every chain of the routed netlists
+       with the functional enables low (runs R2 and T1).
+       ``scripts/reset_xcheck.py`` on the RTL and, with ``--netlist``, on the
+       routed netlists (run T1).
    * - R7
      - The west strip was cut off from the rest of the top
      - A full-height Jones unit left only 2 um margins without rows between the
@@ -99,8 +101,10 @@ them, and a case that no run contains yet is marked as not yet tested.
      - An 8.1 um south strip runs under the Jones unit and the south engines
        and joins the west strip to the spine. The clock root stands in it at
        the mid-south pin.
-     - Not yet tested. ``scripts/check_floorplan.py`` checks the pin sides of
-       the placed top but not its regions.
+     - The routed top (run T1): the clock, reset and scan nets of the west
+       strip route through the south strip with no overflow.
+       ``scripts/check_floorplan.py`` checks the pin sides of the placed top
+       but not its regions.
    * - R8
      - Partition budgets left no room for skew or OCV at the fast corner
      - 355 ps outside and 534 ps inside used the whole period with an input
@@ -110,8 +114,8 @@ them, and a case that no run contains yet is marked as not yet tested.
      - Partition input minimum of -70 ps, so the partition repairs hold on its
        inputs. The top repairs hold on partition outputs against their
        fast-corner views.
-     - Flat timing at FF with extracted parasitics across both levels
-       (planned)
+     - ``scripts/flat_timing.py``: hold on every boundary bit at SS and FF
+       with extracted parasitics across both levels (run T1)
    * - R9
      - Macro clock pins far from the logic and not balanced
      - The ``fakeram_256x128`` clock pin lies 0.4 um below its top edge. Placed
@@ -121,9 +125,11 @@ them, and a case that no run contains yet is marked as not yet tested.
      - Macros on a north edge are placed FS or S so that their pins face the
        logic. Macro clock pins are balanced with the registers and listed in
        the latency table.
-     - ``scripts/check_floorplan.py`` (macro orientations). The clock balance
-       is not yet tested, and the latency table and flat skew across both
-       levels are planned.
+     - ``scripts/check_floorplan.py`` (macro orientations). Memory clock
+       pins are hung on the register tree after the tree and delayed to the
+       registers' mean latency (``flow/scripts/post_cts.tcl``, runs R1 and
+       R2). The latency table (specification section 12.1) and flat skew
+       across both levels come from ``scripts/flat_timing.py`` (run T1).
    * - R10
      - Power estimate about half of what the macro views give
      - The kit's macro Liberty charges 1.345 pJ per clock edge on each clock
@@ -132,8 +138,8 @@ them, and a case that no run contains yet is marked as not yet tested.
      - medium
      - The stated macro power sets the drop. Sign-off power adds the Liberty
        clock energy. Every macro figure is marked as an estimate.
-     - ``signoff`` power and IR at each level, with the source of each macro
-       figure recorded (not yet run)
+     - ``signoff`` power and IR at each level (runs R2 and T1). Each macro
+       figure is marked by ``signoff`` as an estimate from Liberty.
    * - R11
      - Engine outline missed 54% and was not a whole number of rows
      - 110 x 75 um gave 51.7% and 277.8 rows.

@@ -505,12 +505,23 @@ Visibility Predictor Interface, section 6.
 11 Scan and clock gating
 ========================
 
-Yosys infers ``ICGx1_ASAP7_75t_R`` clock gates from enables at synthesis. It
-gates only registers without a synchronous reset, so the datapath registers
-carry no reset and take the gates while control registers stay ungated. Yosys
-ties each gate's SE pin low. The scan script reconnects every SE pin to
-``scan_en``, so every gate is open during shift. Scan flops are swapped in on
-the netlist and chains are stitched after placement.
+In the partitions, Yosys infers ``ICGx1_ASAP7_75t_R`` clock gates from
+enables at synthesis. It gates only registers without a synchronous reset, so
+the datapath registers carry no reset and take the gates while control
+registers stay ungated. Yosys ties each gate's SE pin low. The scan script
+reconnects every SE pin to ``scan_en``, so every gate is open during shift. The
+top has no clock gates, because the tree builder hangs every gate on the
+partitions' macro tree and builds a separate tree below it, which put the top's
+flops 370 ps after the partition pins. Its enabled registers keep their
+feedback multiplexers.
+
+Scan flops are swapped in on the netlist at floorplan. After placement the
+flops of each clock are ordered in a serpentine over bands of five rows and
+split into equal runs, one for each chain of that clock. Every ``scan_out``
+port is driven from the last flop through a buffer of its own. The first stage
+of each synchronizer stays off the chains, with SI tied low, so that no scan
+path leads into a synchronizer. SDFH has only a QN output, so every stage
+inverts, and a chain's polarity follows from its length and the buffers on it.
 
 The block has 13 chains, mapped to the scan ports as follows.
 
@@ -527,38 +538,62 @@ Scan port bits        Level           Clock          Chains
 ====================  ==============  =============  ==================
 
 No chain holds more than 2,000 flops and no chain mixes clocks. At 100 MHz a
-chain of 2,000 flops shifts in 20 us. The chain lengths come from synthesis and
-are not yet known. In RTL the ``scan_out`` bits are tied to 0.
+chain of 2,000 flops shifts in 20 us. The chain lengths of the routed design
+are listed below. In RTL the ``scan_out`` bits are tied to 0.
+
+====================  ==========================  =======================
+Chains                Flops per chain             Flops kept off chains
+====================  ==========================  =======================
+``u_jones``           1,756 and 1,757             0
+Each engine           1,392 and 1,392             0
+Top, ``core_clk``     1,663 and 1,664             5 (synchronizer first
+Top, ``ring_clk``     153                         stages, both clocks)
+====================  ==========================  =======================
+
+``scripts/scan_shift.py`` traces every chain on the routed netlists and shifts
+a random pattern through all of them at once in Icarus, with ``scan_en`` high
+and every functional input low.
 
 
 12 Clock tree
 =============
 
-The ``core_clk`` tree is built per level. Each partition's tree starts at its
-``core_clk`` pin, which faces the top's clock branch. The macros' clock pins are
-balanced with the registers, either as sinks of the register tree or hung on it
-after clock tree synthesis through a buffer in the macro's pin channel. The
-top's root buffer stands in the south strip at the mid-south pin. One branch
-runs west along the south strip and north up the west strip, and another runs
-north through the channel between the engine columns into the spine.
+The ``core_clk`` tree is built per level by the OpenROAD tree builder with
+``BUFx12_ASAP7_75t_L`` buffers, and clock wires are estimated on M5. Each
+partition's tree starts at its ``core_clk`` pin, which faces the top's clock
+branch. The memory clock pins are taken off the clock net before the tree is
+built, since the builder would put them on a macro tree clocked well before the
+registers. After the tree each memory is hung on the register tree through a
+buffer of its own in its pin channel. The buffer is driven from the net that
+feeds the nearest register leaf buffer, moved up the tree or followed by a
+buffer chain until the memory's clock pin is within half a buffer delay of the
+registers' mean latency at SS.
+
+The top has no clock gates, so its registers form one tree from the mid-south
+pin, and the partition pins form the builder's macro tree. After the tree each
+partition pin is delayed by a chain of ``BUFx4_ASAP7_75t_L`` buffers so that
+its pin latency plus the mean of its view's clock tree paths meets the mean
+latency of the top's own registers at SS.
 
 Every flop and macro clock pin must be reached within 595 ps, with skew of at
-most 100 ps across both levels. The insertion delay is split as follows.
+most 100 ps across both levels. The planned split was about 200 ps from pin to
+sink inside a partition and about 250 ps in the top. Each partition publishes
+its pin-to-sink latency, minimum and maximum at SS and FF and including every
+memory clock pin, in the latency table of section 12.1. The measured flat
+figures are in section 15.3.
 
-=========================================  ===========
-Segment                                    Latency
-=========================================  ===========
-Top, pin to partition ``core_clk`` pin     about 250 ps
-Partition, pin to sink                     about 200 ps
-Total                                      about 450 ps
-Margin to 595 ps at SS                     about 145 ps
-=========================================  ===========
+After the tree the SDC is read again, so that port budgets follow the built
+tree, and setup and then hold are repaired with 10 ps of hold margin at both
+corners.
 
-The top delays its own flops to the same total. Each partition publishes its
-pin-to-sink latency, minimum and maximum at SS and FF and including every macro
-clock pin, in a latency table delivered with its hand-off views. The table is
-filled from the routed partitions and is not yet available.
+12.1 Partition latency
+----------------------
 
+The following table is generated from the routed partitions by
+``scripts/flat_timing.py --latency-table`` (``make latency-table``). Each
+partition is timed alone with its own extracted parasitics and SDC.
+
+.. include:: latency_table.rst
 
 13 Sizes and floorplan
 ======================
@@ -584,23 +619,26 @@ The block holds 25 macros, 5 in the Jones unit and 20 in the engines.
 
 Each partition is sized for a starting utilization of 54%, where utilization
 is the synthesized cell area plus the macro area over the core area. The
-figures below come from ASAP7 synthesis in the project's flow (run P3), with
-``COMPLEX_MULTIPLIERS`` = 3. Each core is surrounded by a 1.08 um margin, and
-its aspect ratio is chosen so that the top comes out at 2:1 (section 13.3).
-ASAP7 rows are 0.27 um high and sites 0.054 um wide.
+figures below come from ASAP7 synthesis with Booth multipliers in the project's
+flow (run R2 for the partitions, T1 for the top), with ``COMPLEX_MULTIPLIERS`` =
+3. Each core is surrounded by a 1.08 um margin, and its aspect ratio is chosen
+so that the top comes out at 2:1 (section 13.3). ASAP7 rows are 0.27 um high
+and sites 0.054 um wide.
 
-===================  =======  ===========  ===========  ===============  ================
-Region               Cells    Synthesized  Macro area   Core (um)        Die (um)
-                              area (um2)   (um2)
-===================  =======  ===========  ===========  ===============  ================
-``baseline_engine``  22,987   4,345        1,404        109.67 x 73.71   111.86 x 75.99
-``jones_unit``       30,989   8,755        4,935        97.36 x 168.48   99.57 x 170.87
-Top (own cells)      9,541    3,005        0            strips, spine    366.66 x 183.33
-===================  =======  ===========  ===========  ===============  ================
+===================  =======  ===========  ===============  ================
+Region               Cells    Synthesized  Core (um)        Die (um)
+                              area (um2)
+===================  =======  ===========  ===============  ================
+``baseline_engine``  23,768   4,397        110.32 x 74.25   112.51 x 76.43
+``jones_unit``       32,343   8,910        98.23 x 170.10   100.42 x 172.35
+Top (own cells)      15,937   n/a          strips, spine    369.90 x 184.95
+===================  =======  ===========  ===============  ================
 
-The block holds 4 x 22,987 + 30,989 + 9,541 = 132,478 cells, 11% above the
-planned 119,000; the Jones unit is 55% above its planned 20,000 cells. The top's
-outline counts the partitions as macros.
+The synthesized area includes the macros. The block holds 4 x 23,768 + 32,343
++ 15,937 = 143,352 cells, 20% above the planned 119,000. The Jones unit is 62%
+above its planned 20,000 cells, and the top's own count rose from 9,541 to
+15,937 when its clock gates gave way to enable multiplexers (section 11). The
+top's outline counts the partitions as macros.
 
 The engine height h sets the die. The Jones unit spans both engine rows and
 the spine, so it is 2h + 18.9 um tall, and its width follows from its area.
@@ -613,29 +651,35 @@ h = 76 um, which gives the outlines above.
 --------------------
 
 The outline is a 2:1 rectangle, wide east-west, with data flowing from west to
-east: 366.66 x 183.33 um (67,220 um2), from run P3. It is fixed at RTL freeze.
-From south to north the die holds a 2.16 um margin, the south strip of 8.1 um
-(30 rows), the south engine row, the spine of 18.8 um, the north engine row and
-a 2.16 um margin. From west to east it holds a 2.16 um margin, the west strip
-of 9 um, the Jones unit, a 12 um channel, the west engine column, a 12 um
-channel, the east engine column, an east end of 6 um and the 2.16 um margin.
-The regions are listed below, with the origin at the die's south-west corner.
+east: 369.90 x 184.95 um (68,413 um2), from the partitions of run R2 and the
+floorplan of run T1. It is fixed at RTL freeze. From south to north the die
+holds a 2.16 um margin, the south strip of 8.1 um (30 rows), the south engine
+row, the spine of 18.9 um, the north engine row and a 2.16 um margin. From west
+to east it holds a 2.16 um margin, the west strip of 12 um, the Jones unit, a
+12 um channel, the west engine column, a 12 um channel, the east engine column,
+the east end and the 2.16 um margin. The partitions start on multiples of
+0.432 um, which is a multiple of both the site width and the M5 pitch, so that
+their M5 pins lie on the top's tracks. The east end takes the width that the
+2:1 outline leaves. The regions are listed below, with the origin at the die's
+south-west corner.
 
 ================  ===========================  =======================================
 Region            Lower left to upper          Contents
                   right (um)
 ================  ===========================  =======================================
 South strip       (2.16, 2.16) to              Clock root at mid-south, clock branch
-                  (364.50, 10.26)
-West strip        (2.16, 10.26) to             Load unit, and at its north end the ring
-                  (11.18, 181.17)              node and reset synchronizers
-``u_jones``       (11.18, 10.27), N            99.57 x 170.87
-Spine             (110.75, 86.25) to           Broadcast stations, credit tracker,
-                  (364.50, 105.03)             drain and output FIFO
-``u_engine0``     (122.78, 105.03), N          West column, north row
-``u_engine1``     (122.78, 10.26), FS          West column, south row
-``u_engine2``     (246.62, 105.03), N          East column, north row
-``u_engine3``     (246.62, 10.26), FS          East column, south row
+                  (367.74, 10.26)
+West strip        (2.16, 10.26) to             Load unit, reset synchronizers
+                  (14.26, 182.79)
+``u_jones``       (14.26, 10.27), N            100.42 x 172.35
+Channel           (114.68, 10.26) to           Ring node, north end
+                  (126.58, 182.79)
+Spine             (114.68, 86.69) to           Broadcast stations, credit tracker,
+                  (367.74, 105.57)             drain and output FIFO
+``u_engine0``     (126.58, 105.57), N          West column, north row
+``u_engine1``     (126.58, 10.26), FS          West column, south row
+``u_engine2``     (250.99, 105.57), N          East column, north row
+``u_engine3``     (250.99, 10.26), FS          East column, south row
 ================  ===========================  =======================================
 
 The south engines are mirrored about the x axis so that every engine's pin edge
@@ -671,14 +715,18 @@ West       ``load_valid``, ``load_data``, ``load_credit``  At the Jones unit's
            (130)                                           load port
 East       ``vis_valid``, ``vis_ready``, ``vis_data``,     At the spine
            ``vis_last`` (99)
-North      ``ring_*``, ``ring_clk``, ``scan_*``,           Above the west strip
-           ``core_rst_n``, ``ring_rst_n`` (128)
+North      ``core_rst_n``, ``scan_en`` and the scan bits    Above the west strip
+           of the Jones unit and the top's core chains
+           (10)
+North      ``ring_*`` and the scan bits of the engines      Above the channel east
+           and the ring chain (118)                        of the Jones unit
 South      ``core_clk``                                    Middle
 =========  ==============================================  =====================
 
-The 128 north pins need 6.1 um at one M5 track (0.048 um) per pin and 12.3 um
-at two, while the west strip and margin give 11 um. They are therefore placed
-at one M5 track pitch within the west strip's width.
+The north pins stand where rows lead away from them. There are no rows above
+the partitions, so a wire from a pin above the Jones unit to the channel got
+repair buffers that could not be placed (run T0). The 118 pins above the
+channel take two M5 tracks (0.096 um) each, 11.3 um of its 12 um.
 
 
 14 Power and routing

@@ -60,7 +60,9 @@ LEVELS = {
         "pins": [
             ("load_*", "west", 0.0, 1.0),
             ("vis_*", "east", 0.0, 1.0),
-            ("ring_* scan_* core_rst_n ring_rst_n", "north", 0.0, 0.3),
+            ("core_rst_n scan_en scan_in[0] scan_in[1] scan_in[10] scan_in[11] "
+             "scan_out[0] scan_out[1] scan_out[10] scan_out[11]", "north", 0.0, 0.04),
+            ("ring_* scan_in scan_out", "north", 0.30, 0.35),
             ("core_clk", "south", 0.0, 1.0),
         ],
         "macros": [],
@@ -247,8 +249,9 @@ class Checker:
     def pin_rule(self, name):
         base = re.sub(r"\[\d+\]$", "", name)
         for patterns, edge, start, end in self.rules["pins"]:
-            if any(fnmatch.fnmatchcase(base, pattern) for pattern in patterns.split()):
-                return edge, start, end
+            for pattern in patterns.split():
+                if name == pattern if "[" in pattern else fnmatch.fnmatchcase(base, pattern):
+                    return edge, start, end
         return None
 
     def edge_of(self, die, x, y):

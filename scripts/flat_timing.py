@@ -36,7 +36,8 @@ MAX_SKEW = 100.0
 # Boundary ports that are not timed at the partition pin
 SKIPPED_PORTS = re.compile(r"^(core_clk|scan_en|scan_in(\[\d+\])?|scan_out(\[\d+\])?)$")
 
-# The selftest delays the wire into one partition's clock root
+# The selftest delays the wire into one partition's clock root by at
+# least this much
 FAULT_INSTANCE = "u_jones"
 FAULT_DELAY = 250.0
 
@@ -533,8 +534,7 @@ def clock_figures(data, level_names):
         "counts": counts,
         "other": len([sink for sink in data["sink"] if sink["clock"] not in (CLOCK, "none")]),
         "inverted": len([sink for sink in sinks if sink["sense"] == "inv"]),
-        "latest": late[-1], "earliest_late": late[0],
-        "earliest": early[0], "latest_early": early[-1],
+        "latest": late[-1], "earliest_late": late[0], "earliest": early[0],
         "insertion": late[-1]["late"],
         "skew_late": late[-1]["late"] - late[0]["late"],
         "skew_early": early[-1]["early"] - early[0]["early"],
@@ -611,13 +611,15 @@ def flat_report(data, clock, ports, failures, max_insertion, max_skew):
     out += ["",
             f"  Clock latency of {CLOCK} sinks, measured from the source clock edge at the {CLOCK} port",
             "  to the capturing edge at each flop and macro clock pin. Late arrivals carry the 1.05",
-            "  derate and early arrivals the 0.95 derate of the constraints.", ""]
-    out.append(f"    {'Level':<12}{'Flops':>8}{'Macros':>8}")
-    for level in ["top"] + list(PARTITIONS):
-        out.append(f"    {level:<12}{clock['counts'].get((level, 'flop'), 0):>8}"
-                   f"{clock['counts'].get((level, 'macro'), 0):>8}")
-    out.append(f"    {'total':<12}{sum(v for (l, k), v in clock['counts'].items() if k == 'flop'):>8}"
-               f"{sum(v for (l, k), v in clock['counts'].items() if k == 'macro'):>8}")
+            "  derate and early arrivals the 0.95 derate of the constraints. The memories carry the",
+            "  partitions' 0.90 and 1.10 cell derates.", ""]
+    out.append(f"    {'Level':<12}{'Flops':>8}{'Macros':>8}{'Early min':>12}{'Late max':>12}")
+    for level in ["top"] + list(PARTITIONS) + ["total"]:
+        sinks = [s for s in data["sink"] if s["clock"] == CLOCK and level in (s["level"], "total")]
+        flops = len([s for s in sinks if s["kind"] == "flop"])
+        early = min((s["early"] for s in sinks), default=math.nan)
+        late = max((s["late"] for s in sinks), default=math.nan)
+        out.append(f"    {level:<12}{flops:>8}{len(sinks) - flops:>8}{early:>9.1f} ps{late:>9.1f} ps")
     out += ["",
             f"  Insertion (largest late latency)      {clock['insertion']:8.1f} ps  limit {max_insertion:.0f}  "
             f"{clock['latest']['pin']}",
@@ -669,24 +671,23 @@ def parse_stages(items):
     return stages
 
 
-def flat_session(corner, args, stages, fault_delay=None):
-    with_spef = not args.no_spef
-    top_netlist, top_spef = stage_views(TOP, stages[TOP], args.results_root, with_spef)
+def flat_session(corner, views, fault_delay=None, name="flat"):
+    top_netlist, top_spef = views[TOP]
     netlists, spefs = [top_netlist], []
     sources = [f"{TOP}: {shown(top_netlist)}" + (f", {shown(top_spef)}" if top_spef else "")]
     if top_spef:
         spefs.append((top_spef, None))
     for module in sorted(set(PARTITIONS.values())):
-        netlist, spef = stage_views(module, stages[module], args.results_root, with_spef)
+        netlist, spef = views[module]
         netlists.append(netlist)
         sources.append(f"{module}: {shown(netlist)}" + (f", {shown(spef)}" if spef else ""))
-        for instance, name in PARTITIONS.items():
-            if name == module and spef:
+        for instance, owner in PARTITIONS.items():
+            if owner == module and spef:
                 spefs.append((spef, instance))
 
     sdc = ROOT / "constraints" / f"{TOP}.func.sdc"
     text = session_tcl(corner, TOP, netlists, spefs, sdc, list(PARTITIONS), fault_delay)
-    status, log = run_session(f"flat_{corner}" + ("_fault" if fault_delay is not None else ""), text)
+    status, log = run_session(f"{name}_{corner}", text)
     data = parse_log(log, status, True)
     if data["corner"] != corner or data["design"] != TOP:
         raise Failure(f"{log}: session reports {data['corner']} {data['design']}")
@@ -696,10 +697,10 @@ def flat_session(corner, args, stages, fault_delay=None):
     return data
 
 
-def table_session(module, corner, args, stages):
-    netlist, spef = stage_views(module, stages[module], args.results_root, not args.no_spef)
+def table_session(module, corner, views):
+    netlist, spef = views[module]
     sdc = ROOT / "constraints" / f"{module}.func.sdc"
-    text = session_tcl(corner, module, [netlist], [(spef, None)] if spef else [], sdc, [], False)
+    text = session_tcl(corner, module, [netlist], [(spef, None)] if spef else [], sdc, [])
     status, log = run_session(f"latency_{module}_{corner}", text)
     data = parse_log(log, status, False)
     clock, problems = clock_figures(data, [module])
@@ -773,13 +774,21 @@ def run(args):
     modules = sorted(set(PARTITIONS.values()))
 
     # Views are written first, so that two sessions never write one file
-    for level in ([] if args.latency_table else [TOP]) + modules:
-        stage_views(level, stages[level], args.results_root, not args.no_spef)
+    views = {level: stage_views(level, stages[level], args.results_root, not args.no_spef)
+             for level in ([] if args.latency_table else [TOP]) + modules}
+    inputs = [path for pair in views.values() for path in pair if path]
+    before = {path: (path.stat().st_mtime, path.stat().st_size) for path in inputs}
+
+    def unchanged():
+        changed = [shown(path) for path in inputs if (path.stat().st_mtime, path.stat().st_size) != before[path]]
+        if changed:
+            raise Failure("inputs rewritten during the run: " + ", ".join(changed))
 
     if args.latency_table:
         jobs = [(module, corner) for module in modules for corner in corners]
         with ThreadPoolExecutor(max_workers=2) as pool:
-            results = list(pool.map(lambda job: table_session(*job, args, stages), jobs))
+            results = list(pool.map(lambda job: table_session(*job, views), jobs))
+        unchanged()
         rows = [row for found, _ in results for row in found]
         sources = sorted({source for _, source in results})
         write_table(args.latency_table, rows, sources, args.no_spef)
@@ -789,9 +798,12 @@ def run(args):
         return 0
 
     if args.selftest:
-        return selftest(corners[0], args, stages)
+        status = selftest(corners[0], args, views)
+        unchanged()
+        return status
     with ThreadPoolExecutor(max_workers=2) as pool:
-        sessions = list(pool.map(lambda corner: flat_session(corner, args, stages), corners))
+        sessions = list(pool.map(lambda corner: flat_session(corner, views), corners))
+    unchanged()
 
     lines = [f"Flat timing of {TOP} with its partitions", ""]
     if args.no_spef or any(stage != "6_final" for stage in stages.values()):
@@ -809,14 +821,14 @@ def run(args):
     return 1 if failed else 0
 
 
-def selftest(corner, args, stages):
+def selftest(corner, args, views):
     """The wire into one partition's clock root is given a delay as large as
     the clean run's insertion, and the check must then fail where the clean
     run passes, with the partition holding the latest sink."""
-    clean = flat_session(corner, args, stages)
+    clean = flat_session(corner, views, name="selftest_clean")
     clean_clock, _ = clock_figures(clean, ["top"] + list(PARTITIONS))
     delay = max(FAULT_DELAY, math.ceil(clean_clock["insertion"]))
-    faulted = flat_session(corner, args, stages, delay)
+    faulted = flat_session(corner, views, delay, name="selftest_fault")
     faulted_clock, _ = clock_figures(faulted, ["top"] + list(PARTITIONS))
 
     # Limits at the real ones, or just above the clean run where that fails them

@@ -66,6 +66,9 @@ export SCAN_CHAINS  = scan_in[10] scan_out[10] core_clk scan_in[11] scan_out[11]
                       scan_in[12] scan_out[12] ring_clk
 export SCAN_EXCLUDE = *u_sync.meta*
 
+# The ring flops join one group before the tree (pre_cts.tcl)
+export PRE_CTS_TCL = $(FLOW_DIR)/visibility_predictor/pre_cts.tcl
+
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------

@@ -18,3 +18,4 @@ set placements [list \
 foreach {name x y orient} $placements {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
 }
+

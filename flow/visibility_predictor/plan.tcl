@@ -21,9 +21,9 @@ set jones_height  [expr {double([$jones_master getHeight])  / $micron}]
 # ------------------------------------------------------------------
 
 set margin      2.16
-set west_strip  9.0
+set west_strip  12.0
 set channel     12.0
-set east_end    6.0
+set east_end    3.0
 set south_strip 8.1
 set spine       18.9
 set site_width  0.054
@@ -40,7 +40,6 @@ set row_height  0.27
 set jones_x   [snap [expr {$margin + $west_strip}] $block_pitch]
 set column0_x [snap [expr {$jones_x + $jones_width + $channel}] $block_pitch]
 set column1_x [snap [expr {$column0_x + $engine_width + $channel}] $block_pitch]
-set die_width [snap [expr {$column1_x + $engine_width + $east_end + $margin}] $site_width]
 
 # ------------------------------------------------------------------
 # South to north
@@ -50,4 +49,7 @@ set south_row_y [expr {$margin + [snap $south_strip $row_height]}]
 set spine_y     [expr {$south_row_y + [snap $engine_height $row_height]}]
 set north_row_y [expr {$spine_y + [snap $spine $row_height]}]
 set die_height  [expr {max($north_row_y + $engine_height, $south_row_y + $jones_height) + $margin}]
-set die_height  [expr {$margin + [snap [expr {$die_height - $margin}] $row_height]}]
+set die_height  [expr {$margin + ceil(($die_height - $margin) / $row_height - 1e-6) * $row_height}]
+
+# The east end takes what a 2:1 outline leaves
+set die_width [snap [expr {max($column1_x + $engine_width + $east_end + $margin, 2.0 * $die_height)}] $site_width]
