@@ -818,12 +818,11 @@ Target                                             Limit                       M
 =================================================  ==========================  ===================================
 Setup at SS, hold at SS and FF                     0 ps slack, 27 ps and       ``signoff``
                                                    10 ps uncertainty, 5% OCV
-Insertion delay, every flop and macro clock pin    595 ps                      Flat timing across both levels
-                                                                               (planned)
-Skew across both levels                            100 ps                      Flat timing across both levels
-                                                                               (planned)
-Hold buffer area                                   under 10% of cell area      Own script (planned)
-SLVT cells                                         at most 25% of cells        Own script (planned)
+Insertion delay, every flop and macro clock pin    595 ps                      ``scripts/flat_timing.py``
+Skew across both levels                            100 ps                      ``scripts/flat_timing.py``
+Hold and setup on every boundary bit, flat         0 ps slack                  ``scripts/flat_timing.py``
+Hold buffer area                                   under 10% of cell area      ``scripts/cell_mix.py``
+SLVT cells                                         at most 25% of cells        ``scripts/cell_mix.py``
 Broadcast latency, equal in all engines            at most 5 cycles            Latency script on RTL
 Drain latency without back-pressure                at most 5 cycles            Latency script on RTL
 Throughput                                         at most 496 cycles per      Testbench figures, workload run
@@ -831,6 +830,13 @@ Throughput                                         at most 496 cycles per      T
                                                    124 x term interval
 Saturation, grid edges, zero sources               sections 2 and 6            Testbench runs
 Floorplan rules                                    sections 13 and 14          Floorplan check in CI
-Scan rules                                         section 11                  Scan shift simulation (planned)
+Scan rules                                         section 11                  ``scripts/scan_shift.py``
+Control outputs known after reset                  no unknown bit              ``scripts/reset_xcheck.py``, RTL
+                                                                               and routed netlists
 Static IR drop                                     1% per partition, 2% top    ``signoff``
 =================================================  ==========================  ===================================
+
+The figures of the routed design are kept with the run records, each with the
+run that made it. Flat timing of run T1 gave 589.6 ps of insertion delay at SS, 177.4
+ps of skew against the 100 ps target, and met hold and setup on every boundary
+bit at SS and FF.

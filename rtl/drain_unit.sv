@@ -132,18 +132,8 @@ module drain_unit #(
   // ------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------
-  // Assertions hold from the first reset on, not from a random start
-  logic checking;
-
-  initial checking = 1'b0;
-
-  always @(posedge core_clk) begin
-    if (core_reset)
-      checking <= 1'b1;
-  end
-
   always_ff @(posedge core_clk) begin
-    if (checking && !core_reset)
+    if (!core_reset)
       assert ((spine_valid & (spine_valid - 4'd1)) == 4'd0);
   end
 

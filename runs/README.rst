@@ -7,10 +7,12 @@ Runs
 ====
 
 Each row is one run that decided something. Timing is setup at SS in mode
-``func`` with scan flops, clock gates, 5% OCV and 27 ps uncertainty, ideal
-clocks and placement parasitics. Hold is at FF with ideal clocks and before
-any hold repair, so it is shown for reference only. Overflow and DRC are empty
-because no run has been routed yet.
+``func`` with scan flops, 5% OCV and 27 ps uncertainty. For the placed runs
+(P) it uses ideal clocks and placement parasitics, and hold is at FF before any
+hold repair, for reference only. For the routed runs (R, T) setup and hold are
+the figures of the ``signoff`` run on extracted parasitics, or of the flow's
+final report where no ``signoff`` run was made. DRC is the count of markers
+that ``signoff`` judges.
 
 =====  ====================  =========  =========  ========  ========  ========  ========  =====  =========
 Run    Level                 Stage      WNS (ps)   TNS (ps)  Hold      Overflow  DRC       Cells  Area (um2)
@@ -24,6 +26,11 @@ P2     visibility_predictor  placed     +136.3     0         -444.4    n/a      
 P3     baseline_engine       placed     -17.7      -17.7     -58.7     n/a       n/a       22,987 4,345
 P3     jones_unit            placed     +14.9      0         -71.9     n/a       n/a       30,989 8,750
 P3     visibility_predictor  placed     +141.0     0         -444.3    n/a       n/a       9,541  n/a
+R1     baseline_engine       routed     -25.4      -66.4     n/a       0         n/a       n/a    n/a
+R1     jones_unit            routed     -9.3       -13.7     n/a       0         n/a       n/a    n/a
+R2     baseline_engine       signoff    +7.1       0         +7.6      0         0         23,768 4,397
+R2     jones_unit            signoff    -1.6       -1.6      -1.0      0         0         32,343 8,910
+T1     visibility_predictor  signoff    +22.7      0         -26.5     0         TOP_DRC   15,942 n/a
 =====  ====================  =========  =========  ========  ========  ========  ========  =====  =========
 
 Cells and area are those of synthesis (``synth_stat.txt``), macros included in
@@ -33,7 +40,11 @@ the area. The records:
 - ``p2_operand_select.rst``: registered operand select, engine at -5.5 ps, top 1.91:1.
 - ``p3_outline.rst``: partitions sized for a 2:1 top, all levels within -45 ps.
 - ``b1_function.rst``: bench, coverage, mutants, latency and reset checks on the RTL.
+- ``r1_first_route.rst``: first routed partitions; the memory clock fault found by sign-off.
+- ``r2_partitions.rst``: routed partitions with Booth multipliers and balanced memory clocks.
+- ``t0_top_clock.rst``: top-level clock tree, ring clock, track and outline trials.
+- ``t1_top.rst``: routed top, its sign-off, flat timing and the project's own checks.
 
-The pictures in ``pictures/`` are drawn from the P3 databases by
-``scripts/layout_picture.py`` (cells coloured by unit, macros and partitions
-in grey).
+The pictures in ``pictures/`` are drawn by ``scripts/layout_picture.py``
+(cells coloured by unit, clock buffers red, macros and partitions in grey):
+``*_placed.png`` from the P3 databases, ``*_routed.png`` from R2 and T1.

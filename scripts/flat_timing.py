@@ -412,20 +412,20 @@ NUMBER = r"(-?\d+(?:\.\d+)?)"
 UNRESOLVED = re.compile(r"not found|black box|unresolved|undefined|unknown cell", re.I)
 
 PATTERNS = {
-    "corner":     re.compile(r"^corner (\S+)$"),
-    "design":     re.compile(r"^design (\S+)$"),
-    "cells":      re.compile(r"^cells (\d+)$"),
-    "annotation": re.compile(r"^annotation (?:none|(\d+) (\d+) (\d+))$"),
+    "corner":      re.compile(r"^corner (\S+)$"),
+    "design":      re.compile(r"^design (\S+)$"),
+    "cells":       re.compile(r"^cells (\d+)$"),
+    "annotation":  re.compile(r"^annotation (?:none|(\d+) (\d+) (\d+))$"),
     "unannotated": re.compile(r"^unannotated (none|partial) (\S+)$"),
-    "fault":      re.compile(rf"^fault (\S+) {NUMBER} (\d+)$"),
-    "source":     re.compile(rf"^source (rise|fall) (pos|inv|ideal) {NUMBER} {NUMBER}$"),
-    "macros":     re.compile(r"^macros (\d+)$"),
-    "sinks":      re.compile(r"^sinks (\d+)$"),
-    "sink":       re.compile(rf"^sink (\S+) (flop|macro) (rise|fall|none) (\S+) (pos|inv|ideal|none) "
-                             rf"(?:{NUMBER}|-) (?:{NUMBER}|-) (\S+)$"),
-    "boundary":   re.compile(r"^boundary (\d+)$"),
-    "port":       re.compile(rf"^boundary (\S+) (\S+) (input|output|bidirect) (?:{NUMBER}|-) (?:{NUMBER}|-) "
-                             rf"(\S+) (\S+) (tie|logic)$"),
+    "fault":       re.compile(rf"^fault (\S+) {NUMBER} (\d+)$"),
+    "source":      re.compile(rf"^source (rise|fall) (pos|inv|ideal) {NUMBER} {NUMBER}$"),
+    "macros":      re.compile(r"^macros (\d+)$"),
+    "sinks":       re.compile(r"^sinks (\d+)$"),
+    "sink":        re.compile(rf"^sink (\S+) (flop|macro) (rise|fall|none) (\S+) (pos|inv|ideal|none) "
+                              rf"(?:{NUMBER}|-) (?:{NUMBER}|-) (\S+)$"),
+    "boundary":    re.compile(r"^boundary (\d+)$"),
+    "port":        re.compile(rf"^boundary (\S+) (\S+) (input|output|bidirect) (?:{NUMBER}|-) (?:{NUMBER}|-) "
+                              rf"(\S+) (\S+) (tie|logic)$"),
 }
 
 

@@ -118,7 +118,7 @@ reason = "transfer request from ring_clk, held until acknowledged"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_port.acknowledge", "core_reset[0]"]
+from   = ["u_ring_port.acknowledge", "u_core_reset.reset[0]"]
 reason = "transfer acknowledge and core reset state into ring_clk"
 
 [[crossing]]

@@ -13,3 +13,8 @@ set_wire_rc -clock -layer M5
 # analysis; these are the extraction rules' values
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Settings of a level that every stage needs
+if {[info exists ::env(LEVEL_STAGE_TCL)]} {
+  source $::env(LEVEL_STAGE_TCL)
+}

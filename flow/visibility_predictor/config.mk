@@ -25,6 +25,9 @@ export ADDITIONAL_LIBS = $(macro_libs) $(foreach part,$(PARTITIONS),$(call parti
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(macro_libs) \
                          $(foreach part,$(PARTITIONS),$(call partition_view,$(part),_fast.lib))
 
+# The partitions' layouts, merged into the top's GDS
+export ADDITIONAL_GDS = $(foreach part,$(PARTITIONS),$(PROJECT_ROOT)/build/flow/$(part)/results/asap7/$(part)/base/6_final.gds)
+
 # The clock tree delays each partition pin by its view's latency
 export PARTITION_SLOW_LIBS = $(foreach part,$(PARTITIONS),$(call partition_view,$(part),_slow.lib))
 
@@ -68,6 +71,9 @@ export SCAN_EXCLUDE = *u_sync.meta*
 
 # The ring flops join one group before the tree (pre_cts.tcl)
 export PRE_CTS_TCL = $(FLOW_DIR)/visibility_predictor/pre_cts.tcl
+
+# Sourced by every stage after the parasitics (set_rc.tcl)
+export LEVEL_STAGE_TCL = $(FLOW_DIR)/visibility_predictor/legalizer.tcl
 
 # ------------------------------------------------------------------
 # Routing

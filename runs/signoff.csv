@@ -1,0 +1,31 @@
+name,figure,value
+baseline_engine,bench_cycles,12651
+baseline_engine,bench_planned_source_cycles,372
+baseline_engine,bench_source_cycles,372
+baseline_engine,cell_area_um2,3569.75
+baseline_engine,core_area_um2,8191.41
+baseline_engine,die_area_um2,8598.5
+baseline_engine,excepted_endpoints,0
+baseline_engine,exceptions,2
+baseline_engine,hold_slack_ns,0.007634
+baseline_engine,period_ns,0.8889
+baseline_engine,power_mw,54.0289
+baseline_engine,setup_slack_ns,0.007115
+baseline_engine,synth_cells,23763
+baseline_engine,timed_endpoints,12142
+baseline_engine,wire_length_um,131295
+jones_unit,bench_cycles,12651
+jones_unit,bench_planned_source_cycles,372
+jones_unit,bench_source_cycles,372
+jones_unit,cell_area_um2,4728.28
+jones_unit,core_area_um2,16708.2
+jones_unit,die_area_um2,17307.4
+jones_unit,excepted_endpoints,0
+jones_unit,exceptions,2
+jones_unit,hold_slack_ns,-0.001003
+jones_unit,period_ns,0.8889
+jones_unit,power_mw,37.9219
+jones_unit,setup_slack_ns,-0.00164
+jones_unit,synth_cells,32338
+jones_unit,timed_endpoints,15386
+jones_unit,wire_length_um,184602
