@@ -152,9 +152,12 @@ them, and a case that no run contains yet is marked as not yet tested.
      - The 128 north pins need 12.3 um at two M5 tracks per pin, and the
        margin and west strip give 11 um.
      - low
-     - North pins are placed at one M5 track pitch (6.1 um in all).
-     - ``scripts/check_floorplan.py`` in CI (pin sides). The pin pitch is not
-       yet tested.
+     - The north pins are split: ten above the west strip, and the ring
+       pins with the engines' and ring chain's scan bits, 118 in all at two
+       M5 tracks each (11.3 um), above the 12 um channel east of the Jones
+       unit, where rows lead away from them (run T0).
+     - ``scripts/check_floorplan.py`` (pin sides and spans) on the routed top
+       of run T1, which the flow placed without error.
    * - R13
      - Jones unit outline and die width did not add up
      - 85.9 x 162.5 um is 601.85 rows. The widths from west to east summed to
@@ -163,8 +166,11 @@ them, and a case that no run contains yet is marked as not yet tested.
      - low
      - Jones unit 85.86 x 162.54 um (602 rows, set by the vertical stack). The
        east end takes the remaining 8.42 um.
-     - Not yet tested. No check compares the partition and die outlines with
-       the specification.
+     - The outline is now derived in the flow (``flow/visibility_predictor/plan.tcl``):
+       partition sizes from synthesis, partitions on a 0.432 um grid, the die
+       height rounded up to the rows and the east end taking what 2:1
+       leaves, which gave 369.90 x 184.95 um in run T1. No check compares the
+       outline with the specification.
    * - R14
      - Rounding constant wider than the term for large exponents
      - For e of 27 to 31 the constant 2^(e-1) does not fit the 26 bits of T.

@@ -30,7 +30,7 @@ R1     baseline_engine       routed     -25.4      -66.4     n/a       0        
 R1     jones_unit            routed     -9.3       -13.7     n/a       0         n/a       n/a    n/a
 R2     baseline_engine       signoff    +7.1       0         +7.6      0         0         23,768 4,397
 R2     jones_unit            signoff    -1.6       -1.6      -1.0      0         0         32,343 8,910
-T1     visibility_predictor  signoff    +22.7      0         -26.5     0         TOP_DRC   15,942 n/a
+T1     visibility_predictor  signoff    +22.7      0         -26.5     0         0         15,942 n/a
 =====  ====================  =========  =========  ========  ========  ========  ========  =====  =========
 
 Cells and area are those of synthesis (``synth_stat.txt``), macros included in

@@ -29,3 +29,20 @@ jones_unit,setup_slack_ns,-0.00164
 jones_unit,synth_cells,32338
 jones_unit,timed_endpoints,15386
 jones_unit,wire_length_um,184602
+visibility_predictor,bench_cycles,12651
+visibility_predictor,bench_planned_source_cycles,372
+visibility_predictor,bench_source_cycles,372
+visibility_predictor,cell_area_um2,2627.97
+visibility_predictor,core_area_um2,66034.7
+visibility_predictor,die_area_um2,68413
+visibility_predictor,excepted_endpoints,96
+visibility_predictor,exceptions,18
+visibility_predictor,hold_slack_ns,-0.026504
+visibility_predictor,max_delays_ns,0.8889
+visibility_predictor,period_ns,0.8889
+visibility_predictor,power_mw,264.749
+visibility_predictor,setup_slack_ns,0.022689
+visibility_predictor,source_cycle_ratio,1
+visibility_predictor,synth_cells,15973
+visibility_predictor,timed_endpoints,15540
+visibility_predictor,wire_length_um,130692

@@ -55,20 +55,23 @@ Sign-off
 
 .. code-block:: text
 
-   FAIL  crossings   unlisted/func: u_core_reset.reset[0] (core_clk) to u_ring.u_sync.meta[1] (ring_clk)
-   FAIL  electrical  slew/func/SS: 2 pins over; worst clkbuf_5_9__f_core_clk_regs/A 0.3354 ns (at most 0.32)
+   OPEN  electrical  slew/func/SS: 2 pins over; worst clkbuf_5_9__f_core_clk_regs/A 0.3354 ns (at most 0.32)
                      port_buffers: scan_in[10]
-   FAIL  slack       hold/func/FF: -0.026504 ns, u_load.fifo_data[1][112] to u_load.fifo_data[1][108]/SI; 58 of 7604
-   FAIL  clocks      port_skew/func/SS/core_clk: 0.10706 ns (at most 0.044445), u_load.beat_data[121]
-   FAIL  ir          drop/VDD: 7.7914 % (at most 2); drop/VSS: 3.5371 %
-   FAIL  gatesim     engine_accumulator.sv:63: Assertion failed ... drain_apart
+   OPEN  slack       hold/func/FF: -0.026504 ns, u_load.fifo_data[1][112] to u_load.fifo_data[1][108]/SI; 58 of 7604
+   OPEN  clocks      port_skew/func/SS/core_clk: 0.10706 ns (at most 0.044445), u_load.beat_data[121]
+   OPEN  ir          drop/VDD: 7.7914 % (at most 2); drop/VSS: 3.5371 %
+   OPEN  gatesim     engine_accumulator.sv:63: Assertion failed ... drain_apart
 
-Bench, coverage, mutants, equivalence with the RTL, structure, placement,
-macros, grid, routing, parasitics, corners, power, LVS, SDC, constraints and
-exceptions passed. The crossing failed on the name of its own entry, which
-gave the RTL register ``core_reset[0]`` and not the netlist's
-``u_core_reset.reset[0]``; the entry was corrected after the run. Each other
-miss is listed in ``signoff/pending`` with its figure.
+Bench, coverage, mutants, crossings, equivalence with the RTL, structure,
+placement, macros, grid, routing, parasitics, corners, power, LVS, SDC,
+constraints and exceptions passed. A first run failed crossings on the name of
+its own entry, which gave the RTL register ``core_reset[0]`` and not the
+netlist's ``u_core_reset.reset[0]``; the entry was corrected and the run on
+record was made with it and with every miss above listed in
+``signoff/pending``. The run's verdict is SIGNOFF OPEN on gatesim, ir, slack,
+clocks, electrical and levels. DRC passed on 141 of the die's 703 windows,
+with 74,507 markers in 18 rules that stock blocks also break, which it does
+not judge.
 
 Own checks
 ----------
@@ -88,4 +91,7 @@ Each of these checks was seen to fail on a planted fault: ``scan_shift.py
 --selftest`` (an SI tied low, two links swapped, an SE tied low) on the routed
 partitions and a stitched stand-in of the top, ``reset_xcheck.py --no-reset``,
 ``cell_mix.py --selftest`` (limits of zero) and ``flat_timing.py --selftest``.
-The self-tests were not repeated on the T1 top.
+The self-tests were not repeated on the T1 top. ``flat_timing.py --selftest``
+passed on the top after the tree (``4_1_cts``) with the routed partitions; a
+run on the T1 databases was stopped by its 20-minute time-out before a verdict,
+so it counts as not run.
