@@ -93,8 +93,18 @@ module drain_fifo #(
   // ------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------
+  // Assertions hold from the first reset on, not from a random start
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_reset)
+      checking <= 1'b1;
+  end
+
   always_ff @(posedge core_clk) begin
-    if (!core_reset && push)
+    if (checking && !core_reset && push)
       assert (count < COUNT_BITS'(DEPTH) || pop);
   end
 

@@ -132,8 +132,18 @@ module drain_unit #(
   // ------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------
+  // Assertions hold from the first reset on, not from a random start
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_reset)
+      checking <= 1'b1;
+  end
+
   always_ff @(posedge core_clk) begin
-    if (!core_reset)
+    if (checking && !core_reset)
       assert ((spine_valid & (spine_valid - 4'd1)) == 4'd0);
   end
 

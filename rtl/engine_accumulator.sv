@@ -49,6 +49,7 @@ module engine_accumulator (
   for (genvar n = 0; n < 3; n++) begin : g_bank
     regfile_128x64 u_regfile (
       .clock         (clock),
+      .reset         (reset),
       .read_enable   (read_enable),
       .read_address  (read_address),
       .read_data     (read_data[64 * n +: 64]),
@@ -58,8 +59,18 @@ module engine_accumulator (
     );
   end
 
+  // Assertions hold from the first reset on, not from a random start
+  logic checking;
+
+  initial checking = 1'b0;
+
   always @(posedge clock) begin
-    if (drain_read_enable && term_valid) begin
+    if (reset)
+      checking <= 1'b1;
+  end
+
+  always @(posedge clock) begin
+    if (checking && drain_read_enable && term_valid) begin
       drain_apart : assert (reset);
     end
   end

@@ -71,6 +71,7 @@ module engine_station_table #(
 
   regfile_128x64 u_table0 (
     .clock         (clock),
+    .reset         (reset),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (table0_data),
@@ -81,6 +82,7 @@ module engine_station_table #(
 
   regfile_128x64 u_table1 (
     .clock         (clock),
+    .reset         (reset),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (table1_data),

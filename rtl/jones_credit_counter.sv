@@ -25,9 +25,19 @@ module jones_credit_counter (
 
   assign credit_available = (credit_count != 2'd0);
 
+  // Assertions hold from the first reset on, not from a random start
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      checking <= 1'b1;
+  end
+
   // More returns than buffers
   always @(posedge clk) begin
-    if (!reset && credit_return && !credit_take) begin
+    if (checking && !reset && credit_return && !credit_take) begin
       no_credit_overflow : assert (credit_count != BUFFERS);
     end
   end

@@ -304,9 +304,19 @@ module jones_unit (
                               : gain[48*issue_row +: 48];
   assign b_matrix  = issue_kind ? coherency : (issue_class ? response1 : response0);
 
+  // Assertions hold from the first reset on, not from a random start
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (reset)
+      checking <= 1'b1;
+  end
+
   // The first J row must issue exactly when the interpolated beams land
   always @(posedge core_clk) begin
-    if (!reset && response_valid) begin
+    if (checking && !reset && response_valid) begin
       response_schedule : assert (issue_valid && !issue_kind && !issue_row && issue_station == 5'd0);
     end
   end

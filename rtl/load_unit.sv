@@ -225,8 +225,18 @@ module load_unit (
   // ------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------
+  // Assertions hold from the first reset on, not from a random start
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_reset)
+      checking <= 1'b1;
+  end
+
   always_ff @(posedge core_clk) begin
-    if (!core_reset && beat_valid)
+    if (checking && !core_reset && beat_valid)
       assert (fifo_count < 4'(DEPTH));
   end
 

@@ -5,6 +5,7 @@
 
 module regfile_128x64 (
   input  logic        clock,
+  input  logic        reset,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data,
@@ -25,9 +26,19 @@ module regfile_128x64 (
     .wmask_in  ({64{1'b1}})
   );
 
+  // Assertions hold from the first reset on, not from a random start
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always @(posedge clock) begin
+    if (reset)
+      checking <= 1'b1;
+  end
+
   // The macro leaves a same-address read and write undefined, so callers must keep them apart
   always @(posedge clock) begin
-    if (read_enable && write_enable) begin
+    if (checking && read_enable && write_enable) begin
       read_write_apart : assert (read_address != write_address);
     end
   end

@@ -23,7 +23,7 @@ UPRIGHT = {"R0", "MY"}                                # N, FN
 
 LEVELS = {
     "baseline_engine": {
-        "utilization": 54,
+        "die": (112.51, 76.43),
         "halo": 2.0,
         "max_layer": "M6",
         "supply_pin_layer": "M6",
@@ -37,7 +37,7 @@ LEVELS = {
         ],
     },
     "jones_unit": {
-        "utilization": 54,
+        "die": (100.42, 172.35),
         "halo": 2.0,
         "max_layer": "M6",
         "supply_pin_layer": "M6",
@@ -53,7 +53,7 @@ LEVELS = {
         ],
     },
     "visibility_predictor": {
-        "utilization": None,
+        "die": (369.90, 184.95),
         "halo": 1.0,
         "max_layer": "M7",
         "supply_pin_layer": None,
@@ -77,7 +77,7 @@ EDGE_TOLERANCE_UM = 0.5
 def make_settings(level):
     """Flow variables as make resolves them for this level."""
     config = os.path.join(ROOT, "flow", level, "config.mk")
-    names = ["CORE_UTILIZATION", "MAX_ROUTING_LAYER", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"]
+    names = ["MAX_ROUTING_LAYER", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"]
     script = "include %s\n$(info %s)\nall:\n\t@true\n" % (
         config, " ".join("%s=$(%s)" % (name, name) for name in names))
     result = subprocess.run(["make", "--no-print-directory", "-f", "-"], input=script,
@@ -108,9 +108,6 @@ class Checker:
         return [inst for inst in self.block.getInsts() if inst.getMaster().isBlock()]
 
     def check_settings(self, settings):
-        wanted = self.rules["utilization"]
-        if wanted is not None and float(settings.get("CORE_UTILIZATION") or 0) != wanted:
-            self.fail("CORE_UTILIZATION is %s, not %d" % (settings.get("CORE_UTILIZATION"), wanted))
         if settings.get("MAX_ROUTING_LAYER") != self.rules["max_layer"]:
             self.fail("MAX_ROUTING_LAYER is %s, not %s" % (settings.get("MAX_ROUTING_LAYER"), self.rules["max_layer"]))
         for name in ("MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"):
@@ -128,8 +125,13 @@ class Checker:
         die = self.block.getDieArea()
         self.notes.append("die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" % (
             self.um(die.dx()), self.um(die.dy()), self.um(core.dx()), self.um(core.dy()), utilization))
+        # The outline is fixed at RTL freeze
+        width, height = self.rules["die"]
+        if abs(self.um(die.dx()) - width) > 0.005 or abs(self.um(die.dy()) - height) > 0.005:
+            self.fail("die outline %.3f x %.3f um is not the frozen %.2f x %.2f um" % (
+                self.um(die.dx()), self.um(die.dy()), width, height))
         # The top's core is mostly partitions, so its figure is reported only
-        if self.rules["utilization"] is not None and utilization > MAX_PLACED_UTILIZATION:
+        if self.level != "visibility_predictor" and utilization > MAX_PLACED_UTILIZATION:
             self.fail("utilization %.1f%% is above %.0f%%" % (utilization, MAX_PLACED_UTILIZATION))
 
     def check_macros(self):
@@ -317,9 +319,11 @@ def selftest(block, level):
         odb.dbBPin.destroy(pin)
     faults.append("has no pin shape")
     checker = Checker(block, level)
-    checker.run({"CORE_UTILIZATION": "60", "MAX_ROUTING_LAYER": "M9",
-                 "MACRO_ROWS_HALO_X": "0", "MACRO_ROWS_HALO_Y": "0"})
-    faults += ["CORE_UTILIZATION", "MAX_ROUTING_LAYER", "MACRO_ROWS_HALO_X"]
+    die = block.getDieArea()
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + block.getDbUnitsPerMicron(), die.yMax()))
+    faults.append("frozen")
+    checker.run({"MAX_ROUTING_LAYER": "M9", "MACRO_ROWS_HALO_X": "0", "MACRO_ROWS_HALO_Y": "0"})
+    faults += ["MAX_ROUTING_LAYER", "MACRO_ROWS_HALO_X"]
     missed = [fault for fault in faults if not any(fault in failure for failure in checker.failures)]
     for failure in checker.failures[:12]:
         print("selftest found: " + failure)

@@ -33,3 +33,12 @@ name           = "core_clk"
 modes          = ["shift"]
 period_ns      = 10.0                  # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.027]
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"                # 100.42 x 172.35 um at 54% starting utilization
+min    = 17300
+max    = 17310

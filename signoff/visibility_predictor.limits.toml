@@ -92,3 +92,12 @@ max    = 496
 figure = "source_cycle_ratio"          # measured against 124 x term interval
 value  = "bench_source_cycles / bench_planned_source_cycles"
 max    = 1.0
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"                # 369.90 x 184.95 um, 2:1
+min    = 68400
+max    = 68420

@@ -13,10 +13,13 @@ export MACROS = fakeregfile_128x64
 # Floorplan and grid
 # ------------------------------------------------------------------
 
-# Height over width of the core. Engine rows of 76 um and a Jones unit
+# The outline is fixed at RTL freeze: it was sized for 54% starting
+# utilization of the frozen netlist. Engine rows of 76 um and a Jones unit
 # as tall as both rows and the spine give the top its 2:1 outline.
-export CORE_ASPECT_RATIO = 0.673
-export CORE_MARGIN       = 1.08
+# The core keeps a 1.08 um margin and snaps to the row and site grid.
+export CORE_UTILIZATION =
+export DIE_AREA         = 0 0 112.51 76.43
+export CORE_AREA        = 1.08 1.08 111.43 75.35
 export PDN_TCL           = $(FLOW_DIR)/scripts/pdn_partition.tcl
 
 # ------------------------------------------------------------------

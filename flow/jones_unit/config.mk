@@ -13,10 +13,13 @@ export MACROS = fakeram_256x128 fakeram7_128x64
 # Floorplan and grid
 # ------------------------------------------------------------------
 
-# Height over width of the core. The unit spans both engine rows and
+# The outline is fixed at RTL freeze: it was sized for 54% starting
+# utilization of the frozen netlist. The unit spans both engine rows and
 # the spine, which keeps the top at 2:1.
-export CORE_ASPECT_RATIO = 1.732
-export CORE_MARGIN       = 1.08
+# The core keeps a 1.08 um margin and snaps to the row and site grid.
+export CORE_UTILIZATION =
+export DIE_AREA         = 0 0 100.42 172.35
+export CORE_AREA        = 1.08 1.08 99.34 171.27
 export PDN_TCL           = $(FLOW_DIR)/scripts/pdn_partition.tcl
 
 # ------------------------------------------------------------------
