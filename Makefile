@@ -8,7 +8,7 @@ LEVELS := baseline_engine jones_unit visibility_predictor
 BUILD  := build
 FLOW   := $(MAKE) --no-print-directory -f flow/Makefile
 
-.PHONY: all cases check-cases lint bench mutants early latency xcheck ci place route cell-mix signoff clean
+.PHONY: all cases check-cases lint bench mutants mutant-equiv early latency xcheck ci place route cell-mix signoff clean
 
 all: bench
 
@@ -50,6 +50,11 @@ latency:
 xcheck:
 	python3 scripts/reset_xcheck.py
 
+# Formal equivalence of the surviving mutants, one solver at a time
+mutant-equiv:
+	python3 scripts/mutant_equiv.py
+	python3 scripts/mutant_equiv.py --selftest
+
 # Gate-level checks of the routed netlists, or of another stage
 NETLIST_STAGE ?= 6_final
 
@@ -77,8 +82,10 @@ place:
 part-baseline_engine part-jones_unit: part-%:
 	$(FLOW) final-$* views-$*
 
+# The top's clock trunk reads the routed partitions' latency table
 route:
 	$(MAKE) -j 2 part-baseline_engine part-jones_unit
+	$(MAKE) latency-table
 	$(FLOW) final-visibility_predictor
 
 # Hold-buffer area and threshold mix of the routed levels
@@ -103,32 +110,68 @@ early: $(addprefix early-,$(LEVELS))
 # Sign-off
 # ------------------------------------------------------------------
 
+SIGNOFF_JOBS ?= 8
+
 signoff-%:
-	signoff run signoff/$*.toml -j 8 --record --out $(BUILD)/signoff/full/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/full/$*
 
 # From a clean checkout: every level to GDS, the command at every
-# level, then the project's own checks. Every check runs, and the
+# level, then the project's own checks. The partitions' sign-off runs
+# beside the top's flow, four threads each. Every check runs, and the
 # target fails if any of them failed.
-OWN_CHECKS := $(addprefix scan-shift-,$(LEVELS)) xcheck-netlist flat-timing cell-mix
+OWN_CHECKS := $(addprefix scan-shift-,$(LEVELS)) xcheck-netlist flat-timing flat-timing-selftest cell-mix
+
+.PHONY: top-route
+top-route:
+	$(FLOW) final-visibility_predictor
 
 signoff:
-	$(MAKE) route
-	$(MAKE) -k $(addprefix signoff-,$(LEVELS)) $(OWN_CHECKS)
+	$(MAKE) -j 2 part-baseline_engine part-jones_unit
+	$(MAKE) latency-table
+	$(MAKE) -k -j 3 top-route signoff-baseline_engine signoff-jones_unit SIGNOFF_JOBS=4
+	$(MAKE) -k signoff-visibility_predictor $(OWN_CHECKS)
 
 # ------------------------------------------------------------------
 # Flat timing of the routed levels
 # ------------------------------------------------------------------
 
-.PHONY: flat-timing latency-table
+.PHONY: flat-timing flat-timing-selftest latency-table
 
 # Insertion delay, skew and boundary slack at SS and FF, top and
 # partitions flat
 flat-timing:
 	python3 scripts/flat_timing.py
 
+# The same with a delay planted on the Jones unit's clock pin, which
+# must fail
+flat-timing-selftest:
+	python3 scripts/flat_timing.py --selftest
+
 # Pin-to-sink latency of each partition alone
 latency-table:
 	python3 scripts/flat_timing.py --latency-table doc/latency_table.rst
+
+# ------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------
+
+.PHONY: budgets handoff
+
+RUN ?= local
+
+# Port budgets of every level from the committed constraints
+budgets:
+	python3 scripts/budgets.py
+
+# Views of every routed level, the pin check of the top's LEF, the
+# generated tables, then the manifest. The manifest is removed first,
+# so a failed step leaves none.
+handoff:
+	rm -f $(BUILD)/handoff/MANIFEST.txt
+	$(FLOW) handoff
+	python3 scripts/check_lef_pins.py --lef $(BUILD)/handoff/visibility_predictor/visibility_predictor.lef
+	$(MAKE) latency-table budgets
+	python3 scripts/manifest.py --handoff $(BUILD)/handoff --run '$(RUN)'
 
 # ------------------------------------------------------------------
 # Continuous integration

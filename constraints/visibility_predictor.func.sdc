@@ -38,7 +38,11 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
 # Ports
 # ------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A hand-off view is written without the driver (VIEW_NO_DRIVER): the
+# model would count its delay into every arc
+if {![info exists ::env(VIEW_NO_DRIVER)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Load stream, west edge

@@ -10,7 +10,9 @@ Visibility Predictor Design Review
 The design definition of the visibility predictor was reviewed before any
 design work, by working concrete cases through it and recomputing its budgets.
 Findings R1 to R11 came from that review, and C1 to C4 from the same review of
-later changes to the architecture. R12 to R14 were found while the figures of
+later changes to the architecture. K1 to K5 came from the same review of the
+top's clock distribution (specification section 12.1), which replaced one
+stock tree from the clock pin. R12 to R14 were found while the figures of
 the Visibility Predictor Specification were derived. Each finding is listed
 below with its failing case, the fix now in the specification, and the test or
 run that covers it. Testbench runs are named as the signoff bench check prints
@@ -128,7 +130,7 @@ them, and a case that no run contains yet is marked as not yet tested.
      - ``scripts/check_floorplan.py`` (macro orientations). Memory clock
        pins are hung on the register tree after the tree and delayed to the
        registers' mean latency (``flow/scripts/post_cts.tcl``, runs R1 and
-       R2). The latency table (specification section 12.1) and flat skew
+       R2). The latency table (specification section 12.3) and flat skew
        across both levels come from ``scripts/flat_timing.py`` (run T1).
    * - R10
      - Power estimate about half of what the macro views give
@@ -146,7 +148,8 @@ them, and a case that no run contains yet is marked as not yet tested.
      - low
      - 110 x 71.82 um, 266 rows, 54.0% on the first estimate. The flow sizes
        the engine from its synthesized area at 54%.
-     - ``scripts/check_floorplan.py`` in CI (utilization setting)
+     - The outline was fixed at RTL freeze (R2 sizes, 54% on the frozen
+       netlists) and ``scripts/check_floorplan.py`` checks it in CI
    * - R12
      - North pins did not fit above the west strip
      - The 128 north pins need 12.3 um at two M5 tracks per pin, and the
@@ -169,8 +172,9 @@ them, and a case that no run contains yet is marked as not yet tested.
      - The outline is now derived in the flow (``flow/visibility_predictor/plan.tcl``):
        partition sizes from synthesis, partitions on a 0.432 um grid, the die
        height rounded up to the rows and the east end taking what 2:1
-       leaves, which gave 369.90 x 184.95 um in run T1. No check compares the
-       outline with the specification.
+       leaves, which gave 369.90 x 184.95 um in run T1. Since RTL freeze
+       ``scripts/check_floorplan.py`` checks every level's die against the
+       frozen outline, and ``signoff`` judges its area as a goal.
    * - R14
      - Rounding constant wider than the term for large exponents
      - For e of 27 to 31 the constant 2^(e-1) does not fit the 26 bits of T.
@@ -213,3 +217,52 @@ them, and a case that no run contains yet is marked as not yet tested.
      - The coordinate is clamped to 15.0 before the split into cell and
        fraction.
      - ``test=edges`` (15.0, the next code and the largest code)
+   * - K1
+     - Partition lines aligned on the wrong latency
+     - The trunk took each partition's sinks at the middle of its view's
+       minimum and maximum clock tree paths (224 ps for an engine, 269 ps for
+       the Jones unit), where the routed partitions' sinks are centered at
+       265 and 320 ps late. With the trial's pin latencies the flat skew came
+       to 101 ps.
+     - high
+     - The trunk reads each partition's early and late sink range from the
+       latency table of the routed partitions (``make latency-table``) and
+       centers it with the same measure as the taps.
+     - ``scripts/flat_timing.py`` on the routed levels (run T2)
+   * - K2
+     - Partition scan flops counted as top port registers
+     - With 355 ps budgets on the scan ports in ``func``, the first and last
+       flops of each partition chain would be on port paths, up to 84 ps from
+       the mean of the top's port registers.
+     - low
+     - None needed. ``signoff`` times the top flat with the partitions by
+       their Liberty views, so its port registers are the top's own (250 on
+       ``core_clk`` in run T1). Each partition's chain ends are judged in the
+       partition's own run.
+     - ``signoff`` clocks at the top and in each partition (runs R3, T2)
+   * - K3
+     - Pad error wider than budgeted
+     - A ``BUFx4_ASAP7_75t_L`` pad adds about 27 ps at SS, so a line could end
+       up to 14 ps either side of the target, 28 ps in all against 25.
+     - low
+     - The first step is the measured pad delay, and the buffer that drives
+       each line's load is then sized from ``BUFx2`` to ``BUFx12`` to the
+       strength nearest the target.
+     - Trunk report of the tree step (run T2), ``scripts/flat_timing.py``
+   * - K4
+     - One extra stage on every line
+     - Each line starts with a buffer at the root, so the root drives one
+       buffer per line and every line pays a stage of about 35 ps.
+     - low
+     - Kept on purpose. The root then drives twelve short inputs instead of
+       twelve long wires. The stage is inside the insertion budget.
+     - Insertion from ``scripts/flat_timing.py`` (run T2)
+   * - K5
+     - Hold repair stalled after the tree
+     - In the trial 330 hold buffers went in while the worst hold slack
+       stayed at -17.1 ps, which costs area against the 10% hold-buffer limit.
+     - low
+     - The routed database is repaired again on extracted wires at a 3 ps
+       margin (``flow/scripts/eco.tcl``), and the hold-buffer share is
+       checked.
+     - ``scripts/cell_mix.py`` on the final databases (run T2)

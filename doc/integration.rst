@@ -11,8 +11,9 @@ The visibility predictor is delivered as a hardened block with its own power
 mesh, clock tree and scan chains. It sits between the sky-model buffer, which
 feeds its west edge, and the residual subtractor, which takes its east edge. The
 rules below concern the logic and the chip around the block. Ports and timing
-are specified in the Visibility Predictor Interface, and sizes, latencies and
-reset lengths in the Visibility Predictor Specification.
+are specified in the Visibility Predictor Interface, sizes, latencies and
+reset lengths in the Visibility Predictor Specification, and the port budgets
+of every level in the Visibility Predictor Port Budgets (``doc/budgets.rst``).
 
 
 1 Load sender
@@ -20,9 +21,14 @@ reset lengths in the Visibility Predictor Specification.
 
 The sender must be reset by the same ``core_rst_n`` as the block and must start
 with zero credits. It sends a beat only while it holds a credit, and counts one
-credit for every cycle in which ``load_credit`` is high. Because the block grants
-its credits at a fixed cycle after the reset (Interface, section 2), a sender
-that shares the reset can neither miss a grant nor keep stale credits.
+credit for every cycle in which ``load_credit`` is high, including a cycle in
+which it sends a beat. The block grants 8 credits in the 8 cycles that begin at
+edge E0 + 16 after the reset (E0 + 17 when the first synchronizer flop resolves
+late), and one more for each beat that leaves its FIFO, so the sender never
+holds more than 8 (Interface, section 2). Because the grant follows the reset
+at a fixed cycle, a sender that shares the reset can neither miss a grant nor
+keep stale credits. A beat sent without a credit is a protocol error, after
+which the behaviour of the block is undefined.
 
 After a core reset the contents of every table are undefined, so the sender
 writes the source, beam and gain tables again before the next RUN. Tables may be
@@ -52,37 +58,107 @@ back still pending had a hop count beyond the end of the chain.
 
 A CONTROL write can return BUSY, either because an earlier write is still
 crossing into ``core_clk`` or because the core is in reset. It then has no
-effect, and the originator sends it again until it returns OK. NO_REGISTER means
-that the address does not exist in the node that served the word.
+effect, and the originator sends it again until it returns OK. A retry served
+more than 12 ``ring_clk`` cycles after the last OK write returns OK unless the
+core is in reset. Around a core reset every access to CONTROL and STATUS
+returns BUSY, from at most 5 ``ring_clk`` cycles after ``core_rst_n`` falls
+until at most 5 cycles after it rises (Interface, section 3.4), so the
+originator must keep retrying for the whole reset. IDENTITY is served in reset
+as well. NO_REGISTER means that the address does not exist in the node that
+served the word.
 
 
 4 Clocks
 ========
 
-``core_clk`` enters at the middle of the south edge. The block's insertion delay
-counts from this pin, and the chip's clock tree balances against the block's
-published latency. ``ring_clk`` enters on the north edge with the ring ports. The
-two clocks are asynchronous, so the chip needs no phase relation between them.
-Both must run while either reset is applied.
+``core_clk`` runs at 1.125 GHz and enters at the middle of the south edge.
+``ring_clk`` runs at 200 MHz and enters on the north edge with the ring ports,
+above the channel east of the Jones unit. The two clocks are asynchronous, so
+the chip needs no phase relation between them. Both must run while either reset
+is applied, and both run at 100 MHz in scan shift.
+
+The block's own tree reaches every flop and macro clock pin within 595 ps of
+the ``core_clk`` pin at SS (Specification, section 12). The Liberty views are
+written with propagated clocks and no source latency, so their arcs count from
+the pin and include the block's insertion delay, and the chip's clock tree
+balances against the latency that they carry. The insertion delay of the routed
+block at SS and FF is recorded with each run in ``runs/`` (run T1 in
+``runs/t1_top.rst``, measured by ``scripts/flat_timing.py``), and the
+pin-to-sink latency of each partition in ``doc/latency_table.rst``.
+
+The block is timed with 27 ps of setup and 10 ps of hold uncertainty on both
+clocks and a 5% derate on cells and wires, or 10% on the memories, whose views
+are typical only. Jitter of the chip's clocks beyond this uncertainty is not
+covered.
 
 
 5 Resets
 ========
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active-low inputs on the
-north edge and may be driven without a relation to any clock. The chip's reset
-controller must hold each for at least its minimum length (Specification,
-section 10.2), with both clocks running. Either may be applied alone.
+north edge and may be driven without a relation to any clock. Each is
+synchronized by two flops in its own clock, and its paths from the pin are
+bounded by one core period instead of being timed. The chip's reset controller
+must hold each low for at least the length below, with both clocks running. The
+derivation is given in the Specification, section 10.2.
+
+==============  ======================  ===========================================
+Reset           Minimum low time        Set by
+==============  ======================  ===========================================
+``core_rst_n``  32 ``core_clk`` cycles  Ring handshake back to idle (27.5 cycles)
+``ring_rst_n``  8 ``ring_clk`` cycles   Ring handshake back to idle (6 cycles)
+==============  ======================  ===========================================
+
+Either reset may be applied alone, with the effects listed below.
+
+==============  =============================================================
+Reset           Effect on the chip around the block
+==============  =============================================================
+``core_rst_n``  Every ``core_clk`` register clears. A partly drained snapshot
+                is discarded and ``vis_valid`` falls, so the visibility
+                receiver, which shares the reset, discards the beats of that
+                snapshot. The table contents are undefined, so the load
+                sender, which shares it too, writes every table again. The
+                ring keeps running, and CONTROL and STATUS return BUSY
+                (section 3).
+``ring_rst_n``  Only the ring node clears. ``ring_out_valid`` falls, words
+                arriving during the reset are dropped and CONTROL reads back
+                0. An open CONTROL write may or may not reach the core. The
+                core keeps running and its data are not disturbed. Words
+                sampled before ring edge R0 + 4 may be dropped (Interface,
+                section 6).
+==============  =============================================================
 
 
 6 Supply
 ========
 
-The block's supply pins are its M9 straps. Its IR-drop analysis feeds every
-rail at points on those straps on a 50 um pitch, as a model of the chip's bump
-array. The block's IR-drop figures hold only where the chip feeds the M9 mesh at
-that pitch or finer. The drop in the chip's grid above the feed points is not
-part of the block's budget.
+The block's supply pins are its M9 straps, 2.0 um wide on a 6.0 um pitch for
+each rail, VDD and VSS alternating. Its IR-drop analysis feeds them from a
+model of the chip's bump array. The bumps assumed are listed below.
+
+====================  ===========================================================
+Item                  Assumption
+====================  ===========================================================
+Pitch                 50 um for each rail, in x and y
+Pattern               Checkerboard, the VSS lattice 25 um from the VDD lattice in
+                      x and y, a VDD bump at (170.54, 4.975) um
+Pad                   Round, 25 um across, joined to every M9 strap of its net
+                      under it
+Count                 28 bumps for each rail
+====================  ===========================================================
+
+With these bumps the top's drop is 1.81% on VDD and 1.54% on VSS at the
+sign-off workload power of 265 mW (Specification, section 14.4). The figures
+hold only where the chip's bumps are at least this dense and this close to the
+engines. A bump column of each rail must lie within about 12.5 um of each
+engine column's middle line (x = 182.835 and 307.245 um), because the analysis
+draws a partition's current along that line. Smaller pads raise the drop (2.26%
+on VDD with 16 um pads, 3.34% with one point a bump). The drop in the chip's
+grid and package above the bumps is not part of the block's budget. The feed
+points are written by ``scripts/power_sources.py`` into
+``signoff/visibility_predictor.toml``, and a chip with another bump map gives
+its own there.
 
 
 7 Scan
@@ -92,26 +168,78 @@ The block brings out 13 scan chains on ``scan_in[12:0]`` and ``scan_out[12:0]``
 in the order of the Specification, section 11, and the chip's test controller
 connects each bit pair to one chain. Bit 12 is the ``ring_clk`` chain and the
 others are in ``core_clk``. During shift ``scan_en`` is high and both clocks run
-at 100 MHz. The order of the flops within each chain is set at placement and is
-given by the stitched netlist of each level.
+at 100 MHz. No chain holds more than 2,000 flops, so every chain shifts in at
+most 20 us. The order of the flops within each chain is set at placement and is
+given by the stitched netlist of each level, and the lengths of the routed
+chains are listed in the Specification, section 11. Every scan flop inverts, so
+the polarity of a chain follows from its length and the buffers on it.
+
+``scan_en`` is held low in functional mode and high in shift mode, and neither
+mode times it. The test controller must therefore change it only while the
+clocks are stopped, or early enough for it to settle at every scan flop and
+clock gate before the next edge. The block gives no figure for that delay.
 
 
 8 Hand-off views
 ================
 
-The Makefile builds the following views for each of ``jones_unit``,
-``baseline_engine`` and ``visibility_predictor``.
+``make handoff`` collects the views of each of ``visibility_predictor``,
+``jones_unit`` and ``baseline_engine`` in ``build/handoff/LEVEL/``, as listed
+below. The views are never committed.
 
-=================  ================================================================
-View               Content
-=================  ================================================================
-GDS                Final layout
-LEF                Abstract with pins, obstructions and supply pins
-Liberty            Timing model, one file for each corner (SS, FF)
-Netlist            Final Verilog netlist with scan chains stitched
-SPEF               Extracted parasitics for each corner
-SDC                Constraints for the modes ``func`` and ``shift``
-=================  ================================================================
+=========  ===================================  ======================================
+View       File                                 Content
+=========  ===================================  ======================================
+GDS        ``6_final.gds``                      Final layout, the top's with the
+                                                partitions' layouts merged in
+LEF        ``LEVEL.lef``                        Abstract with pins, obstructions and
+                                                supply pins
+Liberty    ``LEVEL_slow.lib``,                  Timing model at SS, FF and TT, each
+           ``LEVEL_fast.lib``,                  corner written in a session of its
+           ``LEVEL_typical.lib``                own from the final database
+Netlist    ``6_final.v``                        Final Verilog netlist with the scan
+                                                chains stitched
+SPEF       ``6_final.spef``                     Parasitics of the one extraction, with
+                                                the kit's rules, used at every corner
+SDC        ``LEVEL.func.sdc``,                  Constraints of each mode as the final
+           ``LEVEL.shift.sdc``                  database reads them after the tree
+=========  ===================================  ======================================
 
-With the views come each partition's port budgets (Specification, section 15.1)
-and clock latency table (Specification, section 12).
+The same target checks the pins of the top's LEF by edge
+(``scripts/check_lef_pins.py``), regenerates ``doc/latency_table.rst`` and
+``doc/budgets.rst``, and writes ``build/handoff/MANIFEST.txt``
+(``scripts/manifest.py``). The manifest gives the level, corner or mode, size
+and SHA-256 checksum of every view, the commit of the sources with a note if the
+work tree differed from it, and the run label set with ``RUN`` (``make handoff
+RUN=T2``). It is removed at the start, and is written only when every view is
+present.
+
+With the views come the port budgets of every level (``doc/budgets.rst``) and
+the clock latency table of the partitions (``doc/latency_table.rst``).
+
+
+9 Basis of the views
+====================
+
+The Liberty views are written with the final database's extracted parasitics
+and propagated clocks, without the input driver, whose delay the model would
+otherwise count into every arc. The scan ports are left out of the timing
+models, because their arcs would hold in every mode. The chains through the
+partitions are checked by the scan shift simulation and each level's shift
+mode. The top's views rest on the partitions' views of the same corner.
+
+The memories are the kit's placeholder models ``fakeram_256x128``,
+``fakeram7_128x64`` and ``fakeregfile_128x64``. Their LEF and Liberty views are
+estimates with one typical corner, which the constraints cover with the 10%
+derate, and their cells are empty in the GDS. The chip must put real memories in
+their place, and the block's timing, power and IR-drop figures must then be
+checked again.
+
+The static IR-drop limit of 3% per rail is split between the levels because
+their drops add. It is 1% inside each partition, measured from its M6 pins, and
+2% in the top, which is 7 mV and 14 mV at the TT supply of 0.7 V. The drop
+analysis assumes the specified macro power of 67 mW (three ``fakeram_256x128``
+at 4 mW, two ``fakeram7_128x64`` at 2.5 mW and twenty ``fakeregfile_128x64`` at
+2.5 mW). Sign-off power adds 136 mW of macro clock energy from the kit's
+Liberty (Specification, section 14). The figures of each routed run are kept in
+its record in ``runs/``, and the open items in ``signoff/pending``.

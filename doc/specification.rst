@@ -569,24 +569,78 @@ feeds the nearest register leaf buffer, moved up the tree or followed by a
 buffer chain until the memory's clock pin is within half a buffer delay of the
 registers' mean latency at SS.
 
-The top has no clock gates, so its registers form one tree from the mid-south
-pin, and the partition pins form the builder's macro tree. After the tree each
-partition pin is delayed by a chain of ``BUFx4_ASAP7_75t_L`` buffers so that
-its pin latency plus the mean of its view's clock tree paths meets the mean
-latency of the top's own registers at SS.
+12.1 Top-level distribution
+---------------------------
+
+The top has no clock gates. Its own ``core_clk`` flops are split by region
+before the tree is built, and each region's clock pins are moved onto the net
+of a tap buffer (``BUFx12_ASAP7_75t_L``) placed at their centroid. The regions
+follow the floorplan of section 13.3 and are listed below. The tree builder
+then builds a local tree under each tap, and the ring clock's tree, and nothing
+above them (``flow/visibility_predictor/clock_taps.tcl``).
+
+============  =============================================  ==================
+Tap           Region                                         Main contents
+============  =============================================  ==================
+west          West strip                                     Load unit
+south         South strip                                    Load unit overflow
+channel       Channel east of the Jones unit, off the spine  Ring node, resets
+channel2      Channel between the engine columns             Spare
+spine_west    Spine west of the east engine column           Stations 1 and 2
+spine_east    Spine over the east engine column              Drain, output FIFO
+east          East end                                       Output register
+============  =============================================  ==================
+
+After the tree a root buffer is placed at the mid-south pin, and a buffered
+line of its own runs from it to each tap and to each partition's ``core_clk``
+pin (``flow/visibility_predictor/clock_trunk.tcl``). A line follows the south
+strip, then the west strip or one of the channels, and then the spine, with a
+``BUFx12_ASAP7_75t_L`` every 45 um, so every trunk buffer stands in a row. The
+Jones unit's pin is reached along the south strip and each engine's pin from
+the spine. Each line is then delayed at its end, one ``BUFx4_ASAP7_75t_L`` at a
+time, while its sinks are centered more than half a buffer delay before the
+latest line's. A line's sinks are centered at the pin latency plus the middle
+of the local tree's sink latencies for a tap, or plus the middle of the view's
+minimum and maximum clock tree paths for a partition. Regions, pins and lines
+are found by query from the floorplan variables, so the scripts follow a
+changed outline.
+
+12.2 Clock budget
+-----------------
 
 Every flop and macro clock pin must be reached within 595 ps, with skew of at
-most 100 ps across both levels. The planned split was about 200 ps from pin to
-sink inside a partition and about 250 ps in the top. Each partition publishes
-its pin-to-sink latency, minimum and maximum at SS and FF and including every
-memory clock pin, in the latency table of section 12.1. The measured flat
-figures are in section 15.3.
+most 100 ps across both levels, at SS and at FF. The budget below is at SS with
+the late derate of 1.05 and is built from centers, so that every group of sinks
+straddles one common latency.
+
+=====================================  ==============  ============================
+Part                                   Budget (ps)     Basis
+=====================================  ==============  ============================
+Pin and root buffer                    about 30        Port driver, one BUFx12
+Trunk line to a partition pin          150 to 250      4 to 7 buffers, pads
+Partition, pin to sink center          225 to 320      Latency table (section 12.3)
+Trunk line to a region tap             170 to 370      Up to 8 buffers, pads
+Local tree, tap to sink center         80 to 160       Tree builder, 51 to 1,303
+                                                       sinks
+Common center                          at most 480     Largest line sets it
+Half the widest group's spread         30              Engine, 60 ps late
+Insertion, latest sink                 at most 560     35 ps below the limit
+=====================================  ==============  ============================
+
+The skew budget, late against late, is the widest group's spread (60 ps in an
+engine, 53 ps in the Jones unit), plus the trunk's alignment error of at most
+half a pad buffer either way (25 ps), plus 10 ps for the difference between
+the estimated wires at which the trunk is aligned and the extracted ones, which
+is 95 ps. At FF every delay scales by about 0.6, and so does the skew. Early
+against early, the derate of 0.95 scales every path alike and the budget is the
+same. Hold across a boundary sees the early launch against the late capture,
+which the port budgets of section 15 and the flat boundary check cover.
 
 After the tree the SDC is read again, so that port budgets follow the built
 tree, and setup and then hold are repaired with 10 ps of hold margin at both
 corners.
 
-12.1 Partition latency
+12.3 Partition latency
 ----------------------
 
 The following table is generated from the routed partitions by
@@ -734,14 +788,17 @@ channel take two M5 tracks (0.096 um) each, 11.3 um of its 12 um.
 
 Partitions route signals on M2 to M6. Their grid uses M1 and M2 rails, M5
 straps (which also reach the macros' M4 supply pins) and M6 straps, and their
-supply pins are on M6. The top routes signals up to M7 and carries M7 straps
-that join the partitions' M6 straps, with a mesh on M8 and M9. The supply is fed
-at points on the M9 straps on a 50 um pitch for each rail, which models the
-chip's bump array (about 21 points per rail on the first outline).
+supply pins are on M6. The top routes signals up to M7. Its grid has M1 and M2
+rails with M5 and M6 straps in the strips, channels and spine, M7 straps that
+join the partitions' M6 pins, and a mesh on M8 and M9 that carries no signals.
 
 The static IR-drop limit of 3% per rail is shared because the drops of the two
 levels add. It is 1% inside each partition, measured from its M6 pins, and 2%
-in the top. At the TT supply of 0.7 V this is 7 mV and 14 mV.
+in the top. At the TT supply of 0.7 V this is 7 mV and 14 mV. The top's grid
+aims at 1.5% (10.5 mV) to leave a margin.
+
+14.1 Power and current
+----------------------
 
 The power behind the drop is built up as shown in the following table.
 
@@ -757,10 +814,139 @@ about 60 mW   First estimate  Logic
 about 263 mW                  Total
 ============  ==============  =====================================================
 
-The specified macro figures (67 mW) set the IR-drop analysis. Sign-off
-power adds the Liberty clock energy to them. Both macro figures rest on the
-kit's placeholder macro views and are estimates, and every power or IR figure
-reported names which of them it includes.
+Both macro figures rest on the kit's placeholder macro views and are
+estimates, and every power or IR figure reported names which of them it
+includes. The grid is sized for the workload power of the sign-off of run T1,
+which includes the Liberty clock energy. Its share by region and the current
+that each rail carries are listed below.
+
+==================  ==========  ===========  ============  ====================
+Region              Power (mW)  Current per  Area (um2)    Density (W/mm2)
+                                rail (mA)
+==================  ==========  ===========  ============  ====================
+Each engine         54.0        77.1         8,599         6.3
+``u_jones``         37.9        54.1         17,307        2.2
+Top's own cells     10.7        15.2         16,710        0.6
+Block               264.7       378          68,413        3.9
+==================  ==========  ===========  ============  ====================
+
+The top's area is the die less the partitions, margins included.
+
+14.2 Feed
+---------
+
+The supply is fed at points on the M9 straps that model the chip's bump array.
+Each rail has bumps on a 50 um square lattice, and the two lattices are offset
+by 25 um in x and y, so that the bumps form a checkerboard. The VDD lattice has
+a bump at (170.54, 4.975) um. This puts every engine column's middle line
+(x = 182.835 and 307.245 um) about 12.5 um from a VDD and from a VSS bump
+column. Each bump has a round pad 25 um across, half the pitch, which lands on
+every M9 strap of its net under it. Sign-off takes one point on each such strap
+every 6 um along it, a square of the strap's width. The block has 28 bumps and
+273 points per rail. The list in ``signoff/visibility_predictor.toml`` is
+written by ``scripts/power_sources.py`` from the M9 straps of
+``flow/scripts/pdn_top.tcl``, and must be written again when they change.
+
+A bump carries 13.5 mA on average and about 22 mA over an engine (6.3 W/mm2 on
+2,500 um2 at 0.7 V), and a point 1.4 mA on average.
+
+14.3 Grid
+---------
+
+The top's straps are listed below. Pitches are those of one rail, and VSS comes
+first in each pair.
+
+=====  ===========  ============  ==========  ====================================
+Layer  Width (um)   Spacing (um)  Pitch (um)  Where
+=====  ===========  ============  ==========  ====================================
+M1/M2  0.018        n/a           0.54        Rails of the top's rows
+M5     0.12         0.072         5.4         Top's regions
+M6     0.288        0.096         5.4         Top's regions
+M7     0.544        0.544         10.8        Top's regions
+M7     0.544        0.1           10.8        Partitions, one pair on the middle of
+                                              the M6 pins
+M8     2.0          1.0           6.0         Whole die
+M9     2.0          1.0           6.0         Whole die
+=====  ===========  ============  ==========  ====================================
+
+M8 and M9 take the widest strap of the kit (2.0 um) at the spacing that such
+straps need (1.0 um), which gives each rail 1.2 ohm per square on each layer
+against 6.3 on the first grid (1.6 um straps at 25 um). The M7 straps take 15%
+of the M7 tracks in the top's regions and 11% over the partitions. The core
+straps end 0.5 um from each partition. With 1.0 um, the rail of the spine's
+first row lost its vias to M5 (PDN-0195) and drew its current along 250 um of
+M1 and M2, which was the 7.8% of run T1.
+
+The via arrays are listed below, with the kit's resistances that sign-off uses
+(0.401 ohm per square on M7 to M9, 0.38 on M6).
+
+=====  ====================  ==========  =====  ====================
+Cut    Between               Cut pitch   Cuts   Resistance (ohm)
+=====  ====================  ==========  =====  ====================
+V6     M7 and M6 pin         0.078       28     0.29
+V7     M7 and M8             0.078       182    0.045
+V8     M8 and M9             0.114       306    0.021
+=====  ====================  ==========  =====  ====================
+
+14.4 Drop
+---------
+
+The analysis, in sign-off as in the estimates below, gives each partition its
+power as one instance and draws that current at the middle of each of its M6
+supply pins. An engine's 77.1 mA thus leaves at 14 points on one line across
+the engine, 5.5 mA each, where its own grid spreads it over the whole
+partition. This is pessimistic for the top, which therefore has to carry the
+current sideways from the bump columns to that line. On the first grid the M7
+straps met the pins up to 1.2 um from the middle and M8 straps were 25 um
+apart, so that the M6 pins and M7 straps carried the current there.
+
+The drop at the worst engine (``u_engine2``, VDD) is made up as follows on the
+new grid. The first three terms are the current times the resistance of the
+path, and the last is the rest of the solved total.
+
+=========================================  ==========  ============================
+Term                                       Drop (mV)   Basis
+=========================================  ==========  ============================
+M6 pin, 0.322 um from the strap to the     2.3         5.5 mA, 1.32 ohm/um
+middle
+V6 array                                   1.6         5.5 mA, 0.29 ohm
+M7, at most 3.0 um to an M8 strap          0.6         Path of the most current
+V7 and V8 arrays                           below 0.1   As above
+M8 and M9, 12.5 um sideways and 25 um      8.2         Rest of the total
+along the bump column
+Total                                      12.7        Routed-database estimate
+=========================================  ==========  ============================
+
+The results are compared below. The routed-database estimate runs OpenROAD's
+``analyze_power_grid`` on the routed top of run T1, with the grid rebuilt by
+pdngen, the instance powers of that run's sign-off and the feed points given as
+sign-off gives them. The floorplan estimate runs it on the top's
+``2_floorplan.odb`` from the flow, with 54 mW for each engine, 38 mW for the
+Jones unit and 10.7 mW spread evenly over the top's cells (the tap cells). With
+the first grid and sign-off's feed of T1, the first reproduces sign-off's 7.79%
+exactly. Neither estimate is sign-off.
+
+=====  ===================  ======================================  =================================  ==========================
+Grid   Feed                 VDD                                     VSS                                Produced by
+=====  ===================  ======================================  =================================  ==========================
+First  Whole M9 straps      7.79%, ``delaybuf_1_core_clk`` (spine,  3.5%, ``u_engine1``                Sign-off, run T1
+                            183.4, 87.8)
+First  Bumps, 25 um pads    11.29%, ``delaybuf_1_core_clk``         8.45%, ``u_engine1``               Routed-database estimate
+First  Bumps, 25 um pads    10.22%, ``u_engine1``                   8.42%, ``u_engine1``               Floorplan estimate
+New    Bumps, 25 um pads    1.81%, ``u_engine2`` (top's cells       1.54%, ``u_engine1`` (top's cells  Routed-database estimate
+                            1.16%)                                  0.77%)
+New    Bumps, 25 um pads    1.81%, ``u_engine2`` (top's cells       1.54%, ``u_engine1`` (top's cells  Floorplan estimate
+                            0.40%)                                  0.38%)
+New    Bumps, 16 um pads    2.26%, ``u_engine2``                    1.97%, ``u_engine1``               Routed-database estimate
+New    One point a bump     3.34%, ``u_engine2``                    n/a                                Routed-database estimate
+=====  ===================  ======================================  =================================  ==========================
+
+The new grid meets the 2% limit with 25 um pads, and misses the 1.5% aim at
+the engines by 2.2 mV on VDD. The top's own cells stay below 1.2%. The drop
+depends on the bumps: with 16 um pads it exceeds the limit, and a bump array
+that leaves an engine's middle line more than about 12.5 um from both bump
+columns of a rail raises it further. More M7 straps over the partitions (5.4 um
+pitch) gained 0.9 mV in a trial and are left out to keep M7 free for signals.
 
 
 15 Budgets and targets

@@ -29,6 +29,15 @@ results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 # Views of a partition from one stage, one session per corner
 views = $(foreach corner,slow fast typical,$(call orfs,$(1)) ABSTRACT_SOURCE=$(2) CORNERS=$(corner) do-generate_abstract &&) true
 
+# Hand-off views of a routed level, one corner a session
+view_session = $(call orfs,$(1)) CORNERS=$(2) VIEW_SOURCE=6_final $(view_libs_$(1)) \
+	RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(2) run
+
+# The top's configuration lists the partitions' SS views among the
+# libraries of every corner, so its TT session swaps in their TT views
+view_libs_visibility_predictor = \
+	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(patsubst %_slow.lib,%_typical.lib,$$(ADDITIONAL_LIBS))'
+
 # ------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------
@@ -64,11 +73,10 @@ route-$(1): cts-$(1)
 final-$(1): route-$(1)
 	$$(call orfs,$(1)) finish
 
-# Hand-off views of the routed partition: LEF, and Liberty for each
+# Hand-off views of the routed level: LEF, and Liberty for each
 # corner from a session of its own
 views-$(1):
-	$$(foreach corner,slow fast typical,$$(call orfs,$(1)) CORNERS=$$(corner) VIEW_SOURCE=6_final \
-		RUN_SCRIPT=$$(FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$(corner) run &&) true
+	$$(foreach corner,slow fast typical,$$(call view_session,$(1),$$(corner)) &&) true
 
 timing-$(1):
 	$$(call orfs,$(1)) RUN_SCRIPT=$$(FLOW_DIR)/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing run
@@ -82,6 +90,58 @@ clean-$(1):
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------
+
+HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
+MODES       := func shift
+
+handoff_views = 6_final.gds $(1).lef $(1)_slow.lib $(1)_fast.lib $(1)_typical.lib \
+	6_final.v 6_final.spef $(foreach mode,$(MODES),$(1).$(mode).sdc)
+
+# The top's views also rest on the partitions' views
+view_inputs_visibility_predictor = $(foreach part,baseline_engine jones_unit, \
+	$(foreach corner,slow fast typical,$(call results,$(part))/$(part)_$(corner).lib))
+
+# Views are written again only where the final database, its
+# parasitics or the views below it are newer. The SS session also
+# writes the LEF. Each mode's SDC is the committed one as the final
+# database reads it, with the tree built and scan_en held as the
+# mode says.
+define handoff_rules
+.PHONY: handoff-$(1)
+handoff-$(1): $(addprefix $(HANDOFF_DIR)/$(1)/,$(call handoff_views,$(1)))
+
+$(call results,$(1))/$(1)_slow.lib $(call results,$(1))/$(1).lef &: $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef \
+		$(view_inputs_$(1))
+	$$(call view_session,$(1),slow)
+
+$(call results,$(1))/$(1)_fast.lib: $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef \
+		$(view_inputs_$(1))
+	$$(call view_session,$(1),fast)
+
+$(call results,$(1))/$(1)_typical.lib: $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef \
+		$(view_inputs_$(1))
+	$$(call view_session,$(1),typical)
+
+$(HANDOFF_DIR)/$(1)/$(1).%.sdc: $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef \
+		$(PROJECT_ROOT)/constraints/$(1).%.sdc $(view_inputs_$(1))
+	mkdir -p $$(@D)
+	$$(call orfs,$(1)) MODE_SDC=$(PROJECT_ROOT)/constraints/$(1).$$*.sdc HANDOFF_SDC=$$@ \
+		RUN_SCRIPT=$$(FLOW_DIR)/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=mode_sdc_$$* run
+	test -s $$@
+
+$(addprefix $(HANDOFF_DIR)/$(1)/,$(filter-out %.sdc,$(call handoff_views,$(1)))): $(HANDOFF_DIR)/$(1)/%: $(call results,$(1))/%
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+.PHONY: handoff
+handoff: $(addprefix handoff-,$(LEVELS))
 
 # ------------------------------------------------------------------
 # Continuous integration

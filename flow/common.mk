@@ -69,6 +69,9 @@ export PLACE_DENSITY        = 0.65
 export HOLD_SLACK_MARGIN    = 10
 export MIN_ROUTING_LAYER    = M2
 
+# A fanout bound for the flow's own repairs (set_rc.tcl)
+export FLOW_MAX_FANOUT = 24
+
 # Clock wires on M5 in every estimate, and M8 and M9 resistance
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/set_rc.tcl
 
@@ -87,3 +90,14 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
 # Two chains on core_clk, the partitions' default
 export SCAN_CHAINS ?= scan_in[0] scan_out[0] core_clk scan_in[1] scan_out[1] core_clk
+
+# ------------------------------------------------------------------
+# Routing and ECO
+# ------------------------------------------------------------------
+
+# Repair on the routed database with extracted parasitics, after
+# detailed routing and before fill (eco.tcl)
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/eco.tcl
+export ECO_ROUNDS            = 2
+export ECO_SETUP_MARGIN      = 3
+export ECO_HOLD_MARGIN       = 3

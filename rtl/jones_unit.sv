@@ -309,8 +309,19 @@ module jones_unit (
 
   initial checking = 1'b0;
 
+  // A reset out of a random start lasts a few cycles at most, and
+  // leaves state that a real reset would clear, so checking starts
+  // after eight cycles of reset
+  logic [2:0] reset_cycles;
+
+  initial reset_cycles = 3'd0;
+
   always @(posedge core_clk) begin
-    if (reset)
+    if (!reset)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (reset && reset_cycles == 3'd7)
       checking <= 1'b1;
   end
 

@@ -36,10 +36,10 @@ MAX_SKEW = 100.0
 # Boundary ports that are not timed at the partition pin
 SKIPPED_PORTS = re.compile(r"^(core_clk|scan_en|scan_in(\[\d+\])?|scan_out(\[\d+\])?)$")
 
-# The selftest delays the wire into one partition's clock root by at
-# least this much
+# The selftest delays the wire into one partition's clock root by
+# twice the insertion limit, so that its sinks become the latest
 FAULT_INSTANCE = "u_jones"
-FAULT_DELAY = 250.0
+FAULT_DELAY = 2 * MAX_INSERTION
 
 SESSION_TIMEOUT = 4 * 3600
 CLOCK_FAILURE = re.compile(r"^(insertion|late skew|early skew) ")
@@ -792,6 +792,11 @@ def run(args):
         rows = [row for found, _ in results for row in found]
         sources = sorted({source for _, source in results})
         write_table(args.latency_table, rows, sources, args.no_spef)
+        # The top's clock trunk reads the same figures
+        data = ["# Partition clock latency in ps, written by scripts/flat_timing.py --latency-table",
+                "# partition corner kind sinks early_min early_max late_min late_max"]
+        data += ["{} {} {} {} {:.1f} {:.1f} {:.1f} {:.1f}".format(*row) for row in rows]
+        (OUT / "partition_latency.txt").write_text("\n".join(data) + "\n")
         for row in rows:
             print("{:<16} {:<3} {:<6} {:>6}  early {:7.1f} .. {:7.1f} ps  late {:7.1f} .. {:7.1f} ps".format(*row))
         print(f"Latency table written to {args.latency_table}")
@@ -825,10 +830,14 @@ def selftest(corner, args, views):
     """The wire into one partition's clock root is given a delay as large as
     the clean run's insertion, and the check must then fail where the clean
     run passes, with the partition holding the latest sink."""
-    clean = flat_session(corner, views, name="selftest_clean")
+    # The clean and the faulted session run side by side
+    delay = FAULT_DELAY
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        clean, faulted = pool.map(lambda fault: flat_session(corner, views, fault[0], name=fault[1]),
+                                  [(None, "selftest_clean"), (delay, "selftest_fault")])
     clean_clock, _ = clock_figures(clean, ["top"] + list(PARTITIONS))
-    delay = max(FAULT_DELAY, math.ceil(clean_clock["insertion"]))
-    faulted = flat_session(corner, views, delay, name="selftest_fault")
+    if clean_clock["insertion"] >= delay:
+        raise Failure(f"clean insertion {clean_clock['insertion']:.1f} ps is not below the fault's {delay:.0f} ps")
     faulted_clock, _ = clock_figures(faulted, ["top"] + list(PARTITIONS))
 
     # Limits at the real ones, or just above the clean run where that fails them

@@ -58,6 +58,20 @@ dict for {key mterms} $memories {
   set root [$block findNet $net_name]
   lassign [[$inst findITerm [lindex $mterms 0]] getAvgXY] ok px py
 
+  # The buffer stands in the logic band just off the macro's inner edge,
+  # not in the pin channel between macros, where the grid reaches only
+  # over long M5 straps. In the channel a memory buffer saw 1.2% of
+  # drop against 1% (run R3).
+  set box   [$inst getBBox]
+  set core  [$block getCoreArea]
+  set clear [expr {3 * [$block getDbUnitsPerMicron]}]
+  if {([$box yMin] + [$box yMax]) / 2 > ([$core yMin] + [$core yMax]) / 2} {
+    set py [expr {[$box yMin] - $clear}]
+  } else {
+    set py [expr {[$box yMax] + $clear}]
+  }
+  set px [expr {min(max($px, [$core xMin] + $clear), [$core xMax] - $clear)}]
+
   # Nearest leaf buffer of this clock
   set best ""
   set best_distance 0
@@ -98,47 +112,8 @@ global_connect
 detailed_placement
 
 # ------------------------------------------------------------------
-# Constraints after the tree
+# Clock latency helpers
 # ------------------------------------------------------------------
-
-# Port budgets follow the built tree: the SDC measures the registers'
-# mean arrival once ::clock_tree_built is set.
-set ::clock_tree_built 1
-source $::env(LEVEL_SDC)
-set_propagated_clock [all_clocks]
-
-# scan_en is left free in the flow only so that shift paths get hold
-# repair. Both signed-off modes hold it constant, so its own paths to
-# the SE pins are never judged and need no repair buffers.
-if {[info exists ::env(SCAN_EN_FREE)]} {
-  set_false_path -from [get_ports scan_en]
-}
-estimate_parasitics -placement
-
-# ------------------------------------------------------------------
-# Clock pin delays
-# ------------------------------------------------------------------
-
-# Memories and partitions sit at the end of a clock branch of their
-# own (the memory buffers above, the tree builder's macro tree at the
-# top). Each such branch gets a buffer chain ahead of its pins, so
-# that the registers behind the pins meet the mean latency of the
-# level's own registers at SS: for a memory the pin itself, for a
-# partition the pin plus the mean of its view's clock tree paths.
-proc view_latency {lib} {
-  set handle [open $lib]
-  set text [read $handle]
-  close $handle
-  set values {}
-  set pattern {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"}
-  foreach kind {min max} {
-    if {![regexp $kind$pattern $text -> value]} {
-      utl::error FLW 932 "No ${kind}_clock_tree_path in $lib"
-    }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
 
 proc pin_latency {pin} {
   sta::worst_slack_cmd max
@@ -170,6 +145,43 @@ proc delay_pins {iterms count prefix} {
   }
 }
 
+# ------------------------------------------------------------------
+# Top-level trunk
+# ------------------------------------------------------------------
+
+# The top's trunk to its region taps and partition pins is built ahead
+# of the constraints, whose port budgets follow the finished tree
+if {[info exists ::env(CLOCK_TRUNK_TCL)]} {
+  source /opt/signoff/sdc.tcl
+  set_propagated_clock [all_clocks]
+  if {[catch {source $::env(CLOCK_TRUNK_TCL)} message]} { puts $::errorInfo; error $message }
+}
+
+# ------------------------------------------------------------------
+# Constraints after the tree
+# ------------------------------------------------------------------
+
+# Port budgets follow the built tree: the SDC measures the registers'
+# mean arrival once ::clock_tree_built is set.
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+
+# scan_en is left free in the flow only so that shift paths get hold
+# repair. Both signed-off modes hold it constant, so its own paths to
+# the SE pins are never judged and need no repair buffers.
+if {[info exists ::env(SCAN_EN_FREE)]} {
+  set_false_path -from [get_ports scan_en]
+}
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Clock pin delays
+# ------------------------------------------------------------------
+
+# Each memory sits at the end of a clock branch of its own (the
+# memory buffers above), which gets a buffer chain ahead of its pins
+# so that the pins meet the mean latency of the registers at SS.
 set target [mean_clock_arrival core_clk slow]
 set delayed {}
 
@@ -209,26 +221,6 @@ dict for {key mterms} $memories {
     }
     delay_pins $iterms $count [string map {[ _ ] _ . _} [$inst getName]]_clock_delay
     lappend delayed $pin
-  }
-}
-
-# Partitions
-if {[info exists ::env(PARTITION_SLOW_LIBS)]} {
-  foreach lib $::env(PARTITION_SLOW_LIBS) {
-    set master_name [regsub {_slow\.lib$} [file tail $lib] ""]
-    set internal [view_latency $lib]
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] ne $master_name} continue
-      set pin    [$inst getName]/core_clk
-      set before [pin_latency $pin]
-      set count  [expr {int(round(($target - $internal - $before) / 28.0))}]
-      puts [format "Partition %s: pin %.0f ps, view %.0f ps, registers %.0f ps, %d buffers" \
-        [$inst getName] $before $internal $target [expr {max($count, 0)}]]
-      if {$count > 0} {
-        delay_pins [list [$inst findITerm core_clk]] $count [string map {[ _ ] _ . _} [$inst getName]]_clock_delay
-        lappend delayed $pin
-      }
-    }
   }
 }
 

@@ -67,6 +67,36 @@ proc scan_stitch::port_net {block name} {
   return $net
 }
 
+# A scan input port drives its chain through a buffer of its own,
+# placed at the port, like every other input port. A buffer that the
+# flow already put on the port is used as it is.
+proc scan_stitch::input_buffer {block name} {
+  set net [port_net $block $name]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        return $output
+      }
+    }
+  }
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  regsub -all {[][]} $name _ base
+  set buffer [odb::dbInst_create $block $master ${base}buffer]
+  set output [odb::dbNet_create $block ${base}net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set box  [[$block findBTerm $name] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 # A scan output port leaves its tie cell and is driven from the last
 # flop through a buffer of its own, like every other port
 proc scan_stitch::drive_port {block name net last} {
@@ -188,7 +218,7 @@ proc scan_stitch::run {} {
       if {[llength $chain] > $max_length} {
         utl::error FLW 926 "Chain $si has [llength $chain] flops, over $max_length"
       }
-      set net [port_net $block $si]
+      set net [input_buffer $block $si]
       set position 0
       foreach inst $chain {
         set iterm [$inst findITerm SI]

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # write_views.tcl
-# Hand-off timing view of a routed partition, one corner a session
+# Hand-off timing view of a routed level, one corner a session
 # ------------------------------------------------------------------
 #
 # CORNERS names one corner. With several loaded, a view gets the slow

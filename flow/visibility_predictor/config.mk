@@ -28,8 +28,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(macro_libs) \
 # The partitions' layouts, merged into the top's GDS
 export ADDITIONAL_GDS = $(foreach part,$(PARTITIONS),$(PROJECT_ROOT)/build/flow/$(part)/results/asap7/$(part)/base/6_final.gds)
 
-# The clock tree delays each partition pin by its view's latency
-export PARTITION_SLOW_LIBS = $(foreach part,$(PARTITIONS),$(call partition_view,$(part),_slow.lib))
+# The clock trunk delays each partition pin by its sinks' latency,
+# from the routed partitions' latency table (make latency-table)
+export CLOCK_TRUNK_TCL     = $(FLOW_DIR)/visibility_predictor/clock_trunk.tcl
+export PARTITION_LATENCY   = $(PROJECT_ROOT)/build/flat_timing/partition_latency.txt
 
 # The partitions' own RTL stays out, so that the reader binds them to
 # their Liberty views. Read as source, their internal parameters

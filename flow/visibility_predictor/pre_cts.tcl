@@ -29,3 +29,9 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 puts "Ring flops moved from the west strip to the channel: $moved"
+
+# ------------------------------------------------------------------
+# Core clock taps
+# ------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/visibility_predictor/clock_taps.tcl
