@@ -64,6 +64,59 @@ cycle for cycle.
   term): an interpolation of non-negative weights summing to at most 1.0
   never saturates, so the term is 0 either way.
 
+Formal check of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/mutant_equiv.py`` (``make mutant-equiv``) applies each survivor
+to a copy of its module outside the repository and compares the copy with
+the unchanged module under the same inputs. Both start from zeros, as in the
+sign-off's own proof. A counterexample is searched to the stated depth in sby
+(yices). The induction step is run by Yosys (``equiv_simple``,
+``equiv_induct``) over every signal that the two copies still share. The
+signals of the mutated cone are removed from that set first. No input
+assumption is used, so the proofs hold for any input sequence. The
+survivors are the six with the verdict ``survived`` in the latest
+``mutants.csv`` of each level.
+
+The following table gives the results.
+
+=========================  ===================================  ===================================================
+Survivor                   Result                               Reason
+=========================  ===================================  ===================================================
+engine 10, sequencer:94    not proven (induction open)          A difference needs a full source of 124 baselines,
+                                                                far beyond the depth of 12. The argument depends on
+                                                                the broadcast order, which is not modelled.
+engine 96, multiplier:231  proven, depth 8                      Only ``meta_product`` differs, and it holds the
+                                                                same value whenever ``product_done`` reads it.
+engine 111, engine:54      not proven (timed out)               The lemma search on the whole engine, with the
+                                                                register-file models mapped to flip-flops, did not
+                                                                finish in 180 s. No difference appeared in 6 cycles.
+Jones 31, broadcast:94     not equivalent at the module         ``bcast_tag`` and ``bcast_data`` change while
+                                                                ``bcast_valid`` is low. The Jones unit drives them to
+                                                                its ports, so the mutant is visible at that level.
+Jones 101, interpolator:   not proven (induction open)          The proof needs a range bound on the accumulators,
+245                                                             from weights that sum to at most 1.0
+                                                                (specification, section 2.2).
+predictor 25, credit:39    not equivalent at the module         ``table_credit`` rises after engine 1's count is
+                                                                forced odd, with free ``table_release`` inputs.
+=========================  ===================================  ===================================================
+
+The mutant that survived on ``table_credit_tracker.sv:39`` changes engine 1's
+count (``released[1]`` in the report's netlist), not engine 0's as the list
+above says. Its equivalence in the predictor therefore depends on engine 1
+never lagging the other engines. That was not shown.
+
+Mutant 31 could be caught by a bench that checks ``bcast_tag`` and
+``bcast_data`` of the Jones unit in cycles with ``bcast_valid`` low, because
+an output counts in every cycle. The other open survivors need sequences that
+the broadcast order, the credit scheme or the weight range may forbid, so no
+directed test for them is known. Every survivor without a proof stays listed
+as a weakness of the bench.
+
+The self-test plants mutant 105 of the baseline engine (``product_valid``
+stuck at 1 in ``product_done``, caught by the workload run). The script
+reports it not proven, with ``term_valid`` different in the counterexample.
+
 B1b is the mutant run of the Jones unit after the case changes
 (``signoff run signoff/jones_unit.toml --only bench,mutants``): 29 of 30
 caught, control 19 of 20.
