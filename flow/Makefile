@@ -18,7 +18,9 @@ NUM_CORES := 7
 # can add to it. DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS's own rules are not safe in parallel, so each call runs serially
+# even under a parallel make of the levels
+orfs = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
 	WORK_HOME=$(BUILD_DIR)/$(1) \
 	NUM_CORES=$(NUM_CORES) \
