@@ -152,6 +152,37 @@ latency-table:
 	python3 scripts/flat_timing.py --latency-table doc/latency_table.rst
 
 # ------------------------------------------------------------------
+# Clock pictures
+# ------------------------------------------------------------------
+
+.PHONY: clock-pictures
+
+ORFS   := /opt/orfs/flow
+routed  = $(BUILD)/flow/$(1)/results/asap7/$(1)/base
+
+# A variable of a level's ORFS setup, printed by a plain make so that
+# a dry run does not start it
+orfs_variable = make -s --no-print-directory -C $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	print-$(2) | sed -n 's/^$(2): //p'
+
+# The top is drawn once its routed database exists
+CLOCK_LEVELS := baseline_engine jones_unit \
+	$(if $(wildcard $(call routed,visibility_predictor)/6_final.odb),visibility_predictor)
+
+# Late latency of every core_clk sink at SS over the die, with the
+# tree buffers. The libraries are the level's own SS list from ORFS.
+clock-pictures: $(addprefix clock-picture-,$(CLOCK_LEVELS))
+
+clock-picture-%:
+	mkdir -p $(BUILD)/clock runs/pictures
+	rm -f $(BUILD)/clock/$*_sinks.txt
+	LEVEL=$* RESULTS=$(call routed,$*) SDC=constraints/$*.func.sdc OUTPUT=$(BUILD)/clock/$*_sinks.txt \
+	LIBERTY="$$($(call orfs_variable,$*,SLOW_LIB_FILES))" \
+	openroad -no_splash -threads 2 -exit scripts/sink_latency.tcl > $(BUILD)/clock/$*.log 2>&1 \
+		|| { tail -n 3 $(BUILD)/clock/$*.log; exit 1; }
+	python3 scripts/clock_picture.py --input $(BUILD)/clock/$*_sinks.txt --png runs/pictures/$*_clock.png
+
+# ------------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------------
 
