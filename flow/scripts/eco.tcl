@@ -8,8 +8,8 @@
 # parasitics for every corner, repairs slew, capacitance and fanout,
 # then setup and hold, legalizes only new and resized cells, drops the
 # wires of every net whose pins changed, and routes those nets again
-# incrementally. Rounds stop once setup and hold are met on the
-# extracted wires, or after ECO_ROUNDS. A report of every round goes
+# incrementally. Rounds stop once setup is met and hold has its margin
+# on the extracted wires, or after ECO_ROUNDS. A report of every round goes
 # to REPORTS_DIR/5_2_eco.rpt.
 
 namespace eval eco {
@@ -153,9 +153,9 @@ proc eco::run {} {
   extract 5_2_eco_0
   lassign [figures "Routed, before the ECO"] setup hold
   for {set number 1} {$number <= $::env(ECO_ROUNDS)} {incr number} {
-    if {$setup >= 0 && $hold >= 0 && [sta::max_slew_violation_count] == 0 \
+    if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && [sta::max_slew_violation_count] == 0 \
           && [sta::max_capacitance_violation_count] == 0} {
-      say "Met on the extracted wires, no further round"
+      say "Met on the extracted wires with the hold margin, no further round"
       break
     }
     round $number

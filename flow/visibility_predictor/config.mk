@@ -82,3 +82,7 @@ export LEVEL_STAGE_TCL = $(FLOW_DIR)/visibility_predictor/legalizer.tcl
 # ------------------------------------------------------------------
 
 export MAX_ROUTING_LAYER = M7
+
+# Hold across a boundary read 5 ps worse in flat timing than at the top
+# against the partitions' views (run T2), so the top's ECO keeps 10 ps
+export ECO_HOLD_MARGIN = 10
