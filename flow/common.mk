@@ -98,6 +98,6 @@ export SCAN_CHAINS ?= scan_in[0] scan_out[0] core_clk scan_in[1] scan_out[1] cor
 # Repair on the routed database with extracted parasitics, after
 # detailed routing and before fill (eco.tcl)
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/eco.tcl
-export ECO_ROUNDS            = 2
+export ECO_ROUNDS            = 3
 export ECO_SETUP_MARGIN      = 3
 export ECO_HOLD_MARGIN       = 3
