@@ -125,11 +125,15 @@ OWN_CHECKS := $(addprefix scan-shift-,$(LEVELS)) xcheck-netlist flat-timing flat
 top-route:
 	$(FLOW) final-visibility_predictor
 
+# A failed verdict of a partition must not stop the top's sign-off, so
+# every step runs and the target fails at the end.
 signoff:
 	$(MAKE) -j 2 part-baseline_engine part-jones_unit
 	$(MAKE) latency-table
-	$(MAKE) -k -j 3 top-route signoff-baseline_engine signoff-jones_unit SIGNOFF_JOBS=4
-	$(MAKE) -k signoff-visibility_predictor $(OWN_CHECKS)
+	status=0; \
+	$(MAKE) -k -j 3 top-route signoff-baseline_engine signoff-jones_unit SIGNOFF_JOBS=4 || status=1; \
+	$(MAKE) -k signoff-visibility_predictor $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------
 # Flat timing of the routed levels

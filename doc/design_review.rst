@@ -228,7 +228,8 @@ them, and a case that no run contains yet is marked as not yet tested.
      - The trunk reads each partition's early and late sink range from the
        latency table of the routed partitions (``make latency-table``) and
        centers it with the same measure as the taps.
-     - ``scripts/flat_timing.py`` on the routed levels (run T2)
+     - ``scripts/flat_timing.py`` on the routed levels: skew 93.0 ps in run
+       T2 and 91.1 ps at SS in run S1
    * - K2
      - Partition scan flops counted as top port registers
      - With 355 ps budgets on the scan ports in ``func``, the first and last
@@ -239,7 +240,8 @@ them, and a case that no run contains yet is marked as not yet tested.
        their Liberty views, so its port registers are the top's own (250 on
        ``core_clk`` in run T1). Each partition's chain ends are judged in the
        partition's own run.
-     - ``signoff`` clocks at the top and in each partition (runs R3, T2)
+     - ``signoff`` clocks at the top (250 port registers, 20.2 ps in run S1)
+       and in each partition (run S1)
    * - K3
      - Pad error wider than budgeted
      - A ``BUFx4_ASAP7_75t_L`` pad adds about 27 ps at SS, so a line could end
@@ -248,7 +250,8 @@ them, and a case that no run contains yet is marked as not yet tested.
      - The first step is the measured pad delay, and the buffer that drives
        each line's load is then sized from ``BUFx2`` to ``BUFx12`` to the
        strength nearest the target.
-     - Trunk report of the tree step (run T2), ``scripts/flat_timing.py``
+     - Trunk report of the tree step: every line within 9 ps in run T2 and
+       6 ps in run S1
    * - K4
      - One extra stage on every line
      - Each line starts with a buffer at the root, so the root drives one
@@ -256,7 +259,7 @@ them, and a case that no run contains yet is marked as not yet tested.
      - low
      - Kept on purpose. The root then drives twelve short inputs instead of
        twelve long wires. The stage is inside the insertion budget.
-     - Insertion from ``scripts/flat_timing.py`` (run T2)
+     - Insertion from ``scripts/flat_timing.py``: 492.4 ps at SS (run S1)
    * - K5
      - Hold repair stalled after the tree
      - In the trial 330 hold buffers went in while the worst hold slack
@@ -265,4 +268,5 @@ them, and a case that no run contains yet is marked as not yet tested.
      - The routed database is repaired again on extracted wires at a 3 ps
        margin (``flow/scripts/eco.tcl``), and the hold-buffer share is
        checked.
-     - ``scripts/cell_mix.py`` on the final databases (run T2)
+     - ``scripts/cell_mix.py`` on the final databases: hold buffers 3.5% of
+       the top's cell area (run S1)

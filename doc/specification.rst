@@ -618,23 +618,41 @@ Part                                   Budget (ps)     Basis
 =====================================  ==============  ============================
 Pin and root buffer                    about 30        Port driver, one BUFx12
 Trunk line to a partition pin          150 to 250      4 to 7 buffers, pads
-Partition, pin to sink center          225 to 320      Latency table (section 12.3)
+Partition, pin to sink center          230 to 300      Latency table (section 12.3)
 Trunk line to a region tap             170 to 370      Up to 8 buffers, pads
 Local tree, tap to sink center         80 to 160       Tree builder, 51 to 1,303
                                                        sinks
 Common center                          at most 480     Largest line sets it
-Half the widest group's spread         30              Engine, 60 ps late
+Half the widest group's spread         36              Jones unit, 72 ps late
 Insertion, latest sink                 at most 560     35 ps below the limit
 =====================================  ==============  ============================
 
-The skew budget, late against late, is the widest group's spread (60 ps in an
-engine, 53 ps in the Jones unit), plus the trunk's alignment error of at most
-half a pad buffer either way (25 ps), plus 10 ps for the difference between
-the estimated wires at which the trunk is aligned and the extracted ones, which
-is 95 ps. At FF every delay scales by about 0.6, and so does the skew. Early
+The skew budget, late against late, is the widest group's spread (72 ps in
+the Jones unit and 60 ps in an engine in run S1), plus the trunk's alignment
+error after the driver trim (about 10 ps either way), plus 10 ps for the
+difference between the estimated wires at which the trunk is aligned and the
+extracted ones, which is 102 ps in the worst case and leaves no margin. A
+center is the middle of the early and late arrivals, as the trunk measures
+it for the taps and as the latency table gives it for the partitions. At FF every delay scales by about 0.6, and so does the skew. Early
 against early, the derate of 0.95 scales every path alike and the budget is the
 same. Hold across a boundary sees the early launch against the late capture,
 which the port budgets of section 15 and the flat boundary check cover.
+
+The release run S1 measured the figures below with ``scripts/flat_timing.py``
+on the extracted parasitics of all three levels. Every line of the trunk
+landed within 6 ps of its 450 ps target at SS in the tree step.
+
+=====================================  ============  ============  ==========
+Figure                                 SS            FF            Limit
+=====================================  ============  ============  ==========
+Insertion, latest late arrival         492.4 ps      302.3 ps      595 ps
+Skew, late against late                91.1 ps       59.4 ps       100 ps
+Skew, early against early              84.7 ps       54.4 ps       100 ps
+Jones unit's own late spread           72.3 ps       50.6 ps       n/a
+=====================================  ============  ============  ==========
+
+The Jones unit's own spread is most of the skew, so its tree is where the
+next margin lies.
 
 After the tree the SDC is read again, so that port budgets follow the built
 tree, and setup and then hold are repaired with 10 ps of hold margin at both
@@ -939,10 +957,12 @@ New    Bumps, 25 um pads    1.81%, ``u_engine2`` (top's cells       1.54%, ``u_e
                             0.40%)                                  0.38%)
 New    Bumps, 16 um pads    2.26%, ``u_engine2``                    1.97%, ``u_engine1``               Routed-database estimate
 New    One point a bump     3.34%, ``u_engine2``                    n/a                                Routed-database estimate
+New    Bumps, 25 um pads    1.81%, ``u_engine2`` (307.2, 142.6)     1.54%, ``u_engine1`` (182.8, 50)   Sign-off, run S1, 263.8 mW
 =====  ===================  ======================================  =================================  ==========================
 
-The new grid meets the 2% limit with 25 um pads, and misses the 1.5% aim at
-the engines by 2.2 mV on VDD. The top's own cells stay below 1.2%. The drop
+The new grid meets the 2% limit with 25 um pads, which sign-off confirmed in
+run S1 (maps in ``runs/pictures/visibility_predictor_ir_vdd.png`` and
+``_vss.png``), and misses the 1.5% aim at the engines by 2.2 mV on VDD. The top's own cells stay below 1.2%. The drop
 depends on the bumps: with 16 um pads it exceeds the limit, and a bump array
 that leaves an engine's middle line more than about 12.5 um from both bump
 columns of a rail raises it further. More M7 straps over the partitions (5.4 um
@@ -1023,6 +1043,7 @@ Static IR drop                                     1% per partition, 2% top    `
 =================================================  ==========================  ===================================
 
 The figures of the routed design are kept with the run records, each with the
-run that made it. Flat timing of run T1 gave 589.6 ps of insertion delay at SS, 177.4
-ps of skew against the 100 ps target, and met hold and setup on every boundary
-bit at SS and FF.
+run that made it. Flat timing of the release run S1 gave 492.4 ps of insertion
+delay and 91.1 ps of skew at SS (302.3 ps and 59.4 ps at FF), and met hold and
+setup on every boundary bit at SS and FF. Run T1, with one stock tree at the
+top, had given 589.6 ps and 177.4 ps.

@@ -14,24 +14,30 @@ the figures of the ``signoff`` run on extracted parasitics, or of the flow's
 final report where no ``signoff`` run was made. DRC is the count of markers
 that ``signoff`` judges.
 
-=====  ====================  =========  =========  ========  ========  ========  ========  =====  =========
-Run    Level                 Stage      WNS (ps)   TNS (ps)  Hold      Overflow  DRC       Cells  Area (um2)
-=====  ====================  =========  =========  ========  ========  ========  ========  =====  =========
-P1     baseline_engine       placed     -53.5      -1,138    n/a       n/a       n/a       27,335 4,858
-P1     jones_unit            placed     +14.0      0         n/a       n/a       n/a       31,263 8,791
-P1     visibility_predictor  placed     +135.5     0         n/a       n/a       n/a       9,541  n/a
-P2     baseline_engine       placed     -5.5       -5.5      -66.7     n/a       n/a       22,987 4,345
-P2     jones_unit            placed     +6.6       0         -71.9     n/a       n/a       30,989 8,750
-P2     visibility_predictor  placed     +136.3     0         -444.4    n/a       n/a       9,541  n/a
-P3     baseline_engine       placed     -17.7      -17.7     -58.7     n/a       n/a       22,987 4,345
-P3     jones_unit            placed     +14.9      0         -71.9     n/a       n/a       30,989 8,750
-P3     visibility_predictor  placed     +141.0     0         -444.3    n/a       n/a       9,541  n/a
-R1     baseline_engine       routed     -25.4      -66.4     n/a       0         n/a       n/a    n/a
-R1     jones_unit            routed     -9.3       -13.7     n/a       0         n/a       n/a    n/a
-R2     baseline_engine       signoff    +7.1       0         +7.6      0         0         23,768 4,397
-R2     jones_unit            signoff    -1.6       -1.6      -1.0      0         0         32,343 8,910
-T1     visibility_predictor  signoff    +22.7      0         -26.5     0         0         15,942 n/a
-=====  ====================  =========  =========  ========  ========  ========  ========  =====  =========
+===  ====================  =======  ========  ========  ======  ========  ===  ======  ==========
+Run  Level                 Stage    WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells   Area (um2)
+===  ====================  =======  ========  ========  ======  ========  ===  ======  ==========
+P1   baseline_engine       placed   -53.5     -1,138    n/a     n/a       n/a  27,335  4,858
+P1   jones_unit            placed   +14.0     0         n/a     n/a       n/a  31,263  8,791
+P1   visibility_predictor  placed   +135.5    0         n/a     n/a       n/a  9,541   n/a
+P2   baseline_engine       placed   -5.5      -5.5      -66.7   n/a       n/a  22,987  4,345
+P2   jones_unit            placed   +6.6      0         -71.9   n/a       n/a  30,989  8,750
+P2   visibility_predictor  placed   +136.3    0         -444.4  n/a       n/a  9,541   n/a
+P3   baseline_engine       placed   -17.7     -17.7     -58.7   n/a       n/a  22,987  4,345
+P3   jones_unit            placed   +14.9     0         -71.9   n/a       n/a  30,989  8,750
+P3   visibility_predictor  placed   +141.0    0         -444.3  n/a       n/a  9,541   n/a
+R1   baseline_engine       routed   -25.4     -66.4     n/a     0         n/a  n/a     n/a
+R1   jones_unit            routed   -9.3      -13.7     n/a     0         n/a  n/a     n/a
+R2   baseline_engine       signoff  +7.1      0         +7.6    0         0    23,768  4,397
+R2   jones_unit            signoff  -1.6      -1.6      -1.0    0         0    32,343  8,910
+T1   visibility_predictor  signoff  +22.7     0         -26.5   0         0    15,942  n/a
+R3   baseline_engine       routed   +8.6      0         +6.5    0         n/a  23,148  4,337
+R3   jones_unit            routed   +5.4      0         +3.2    0         n/a  33,050  8,965
+T2   visibility_predictor  signoff  +27.5     0         +4.0    0         0    15,942  n/a
+S1   baseline_engine       signoff  -0.4      -0.4      +3.8    0         0    23,148  4,337
+S1   jones_unit            signoff  +7.0      0         +3.5    0         0    33,050  8,965
+S1   visibility_predictor  signoff  +23.8     0         +10.0   0         0    15,942  n/a
+===  ====================  =======  ========  ========  ======  ========  ===  ======  ==========
 
 Cells and area are those of synthesis (``synth_stat.txt``), macros included in
 the area. The records:
@@ -44,7 +50,11 @@ the area. The records:
 - ``r2_partitions.rst``: routed partitions with Booth multipliers and balanced memory clocks.
 - ``t0_top_clock.rst``: top-level clock tree, ring clock, track and outline trials.
 - ``t1_top.rst``: routed top, its sign-off, flat timing and the project's own checks.
+- ``t2_top_trunk.rst``: the top's own clock trunk on the R3 partitions, flat skew 93 ps.
+- ``s1_release.rst``: release run, ``make signoff`` from a clean checkout, with the partitions (R3 is the same flow in the working tree).
 
 The pictures in ``pictures/`` are drawn by ``scripts/layout_picture.py``
 (cells coloured by unit, clock buffers red, macros and partitions in grey):
-``*_placed.png`` from the P3 databases, ``*_routed.png`` from R2 and T1.
+``*_placed.png`` from the P3 databases, ``*_routed.png`` from S1. ``*_clock.png`` are drawn by
+``scripts/clock_picture.py`` (``make clock-pictures``) from S1: each clock sink coloured by its late latency
+at SS, tree buffers black.

@@ -2,47 +2,47 @@ name,figure,value
 baseline_engine,bench_cycles,12651
 baseline_engine,bench_planned_source_cycles,372
 baseline_engine,bench_source_cycles,372
-baseline_engine,cell_area_um2,3569.75
+baseline_engine,cell_area_um2,3567.03
 baseline_engine,core_area_um2,8191.41
-baseline_engine,die_area_um2,8598.5
+baseline_engine,die_area_um2,8599.14
 baseline_engine,excepted_endpoints,0
 baseline_engine,exceptions,2
-baseline_engine,hold_slack_ns,0.007634
+baseline_engine,hold_slack_ns,0.003811
 baseline_engine,period_ns,0.8889
-baseline_engine,power_mw,54.0289
-baseline_engine,setup_slack_ns,0.007115
-baseline_engine,synth_cells,23763
+baseline_engine,power_mw,53.9355
+baseline_engine,setup_slack_ns,-0.0004
+baseline_engine,synth_cells,23143
 baseline_engine,timed_endpoints,12142
-baseline_engine,wire_length_um,131295
+baseline_engine,wire_length_um,134134
 jones_unit,bench_cycles,12651
 jones_unit,bench_planned_source_cycles,372
 jones_unit,bench_source_cycles,372
-jones_unit,cell_area_um2,4728.28
+jones_unit,cell_area_um2,4794.22
 jones_unit,core_area_um2,16708.2
 jones_unit,die_area_um2,17307.4
 jones_unit,excepted_endpoints,0
 jones_unit,exceptions,2
-jones_unit,hold_slack_ns,-0.001003
+jones_unit,hold_slack_ns,0.00348
 jones_unit,period_ns,0.8889
-jones_unit,power_mw,37.9219
-jones_unit,setup_slack_ns,-0.00164
-jones_unit,synth_cells,32338
+jones_unit,power_mw,37.9897
+jones_unit,setup_slack_ns,0.00695
+jones_unit,synth_cells,33045
 jones_unit,timed_endpoints,15386
-jones_unit,wire_length_um,184602
+jones_unit,wire_length_um,191124
 visibility_predictor,bench_cycles,12651
 visibility_predictor,bench_planned_source_cycles,372
 visibility_predictor,bench_source_cycles,372
-visibility_predictor,cell_area_um2,2627.97
+visibility_predictor,cell_area_um2,2596.06
 visibility_predictor,core_area_um2,66034.7
 visibility_predictor,die_area_um2,68413
 visibility_predictor,excepted_endpoints,96
 visibility_predictor,exceptions,18
-visibility_predictor,hold_slack_ns,-0.026504
+visibility_predictor,hold_slack_ns,0.010016
 visibility_predictor,max_delays_ns,0.8889
 visibility_predictor,period_ns,0.8889
-visibility_predictor,power_mw,264.749
-visibility_predictor,setup_slack_ns,0.022689
+visibility_predictor,power_mw,263.762
+visibility_predictor,setup_slack_ns,0.023805
 visibility_predictor,source_cycle_ratio,1
-visibility_predictor,synth_cells,15973
+visibility_predictor,synth_cells,15937
 visibility_predictor,timed_endpoints,15540
-visibility_predictor,wire_length_um,130692
+visibility_predictor,wire_length_um,124123

@@ -72,8 +72,13 @@ path a few ps better. The top's ECO now keeps 10 ps of hold instead of 3
 Sign-off
 --------
 
-``signoff`` on the T2 top, four threads, with the R3 partitions by their views:
-every check that had finished at the time of writing passed, among them
-slack, clocks (port-register skew and clock slew), electrical, IR drop, power,
-the gate-level bench, equivalence, crossings, LVS and mutants. DRC had not
-finished, and the run is not on record (no ``--record``).
+``signoff`` on the T2 top, four threads, with the R3 partitions by their views,
+passed every check but two: ``levels``, since the partitions of the working
+tree had no whole run of their own on record, and ``record``, whose figures
+were compared with those of run T1. Setup was +27.5 ps at SS and hold +4.0 ps
+at FF. Clocks (port-register skew and clock slew), electrical, IR drop,
+power, the gate-level bench, equivalence, crossings, DRC, LVS and mutants all
+passed. The top's power was 10.0 mW here, since a partition without a run of
+its own on record adds no power, so this IR result does not stand for the
+block; run S1 has the partitions' power in it. The run was not made with
+``--record``.

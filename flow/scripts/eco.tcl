@@ -142,6 +142,10 @@ proc eco::round {number} {
 }
 
 proc eco::run {} {
+  # The routing stage sets no dont-use list of its own. Without it the
+  # top's repair put an HB1xp67 delay cell on a 106 um net (run S1).
+  set_dont_use $::env(DONT_USE_CELLS)
+
   # Port budgets follow the built tree, as after the tree
   set ::clock_tree_built 1
   source $::env(LEVEL_SDC)

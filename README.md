@@ -11,61 +11,78 @@ gating. The specification is `doc/specification.rst`, the ports and registers
 are in `doc/interface.rst`, and `doc/integration.rst` gives the rules for the
 surrounding system.
 
-![Top level after routing (run T1)](runs/pictures/visibility_predictor_routed.png)
+![Top level after routing (run S1)](runs/pictures/visibility_predictor_routed.png)
 
-The picture shows run T1: the Jones unit on the west, four engines in two rows
-around the spine, and the top's own cells in the west strip (load unit), the
-channel east of the Jones unit (ring node), the south strip and the spine
-(broadcast stations and drain).
+The picture shows the release run S1: the Jones unit on the west, four engines
+in two rows around the spine, and the top's own cells in the west strip (load
+unit), the channel east of the Jones unit (ring node), the south strip and
+the spine (broadcast stations and drain).
 
 ## Status
 
-The design is **not signed off**. Every level is routed to GDS at full size
-and has a whole `signoff` run on record (runs R2 and T1), with every miss
-listed in `signoff/pending`. The RTL is frozen at commit `ce84c28` (section
-"RTL freeze" below).
+The design is **not signed off**. Release 1.0 is run S1, one `make signoff`
+from a clean checkout (section "Release 1.0"). Its verdicts are
+SIGNOFF FAIL at every level, each on listed items only: `baseline_engine` on setup (-0.4 ps), `jones_unit` on clocks (clock-pin slew at one gated leaf, port-register skew 2.3 ps over), and `visibility_predictor` on electrical (slew at two pins of one net) with `levels` open behind the partitions. Every other check passed at every level, and the project's own checks all passed on the same databases, flat timing included. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 Each figure names the run (records in `runs/`) and the commit of the sources
-that produced it.
+that produced it. Run S1 is the release run at `193a8a0` for the partitions'
+flows and `d1030b0` for the top's flow and every `signoff` run
+(`runs/s1_release.rst`).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Source cycles (term interval 3) | at most 496, at most 124 x interval | 372 (planned 372) | bench test=workload | 1b8c23d |
 | Broadcast latency | at most 5 cycles, equal in all engines | 4 in each engine | B1, measure_latency.py | 1b8c23d |
 | Drain latency | at most 5 cycles | 3 (beat 0), 4 (beat 1) | B1, measure_latency.py | 1b8c23d |
-| Coverage | 90% of lines and branches | 99.5% lines, 99.0% branches; in CI | B1 | 1b8c23d |
-| Mutants caught | 85% overall, 70% control | engine 29/30, 18/20; Jones 29/30, 19/20; top 29/30, 20/20 | B1, B1b | 1b8c23d |
-| Reset state of control outputs | none unknown | none unknown on the RTL and on the routed netlists | B1, T1 | ce84c28 |
-| Setup at SS, sign-off | 0 ps | engine +7.1, Jones -1.6, top +22.7 ps | R2, T1 | 17ca33b, de1e73a |
-| Hold, sign-off | 0 ps | engine +7.6, Jones -1.0, top -26.5 ps (-12.5 at SS) | R2, T1 | 17ca33b, de1e73a |
-| Hold buffers | under 10% of cell area | engine 7.2%, Jones 5.7%, top 4.5% | R2, T1 | 17ca33b, de1e73a |
-| SLVT cells | at most 25% | engine 18.3%, Jones 15.4%, top 19.5% | R2, T1 | 17ca33b, de1e73a |
-| Insertion delay, flat | at most 595 ps | 589.6 ps at SS, 395.4 ps at FF | T1, flat_timing.py | 17ca33b, de1e73a |
-| Skew across both levels | at most 100 ps | 177.4 ps at SS, 147.8 ps at FF (missed) | T1, flat_timing.py | 17ca33b, de1e73a |
-| Boundary bits, flat | hold and setup met | every boundary bit met at SS and FF | T1, flat_timing.py | 17ca33b, de1e73a |
-| Scan chains | every chain shifts | all 13 chains shift on the routed netlists (153 to 1,757 flops) | R2, T1, scan_shift.py | 17ca33b, de1e73a |
-| Starting utilization | 54% per partition | 54% | R2 | 17ca33b |
-| Outline | 2:1, wide east-west | 369.90 x 184.95 um (68,413 um2) | T1 | 17ca33b, de1e73a |
-| Engine cells | about 22,000 | 23,768 | R2 synthesis | ce84c28 |
-| Jones unit cells | about 20,000 | 32,343 | R2 synthesis | ce84c28 |
-| Top cells (own) | about 11,000 | 15,937 | T1 synthesis | ce84c28 |
-| All levels | about 119,000 | 143,352 (4 engines) | R2, T1 | ce84c28 |
-| DRC, LVS, antenna, IR drop | `signoff` | LVS and IR drop pass in both partitions; top LVS passes, top IR drop 7.8% (missed), top DRC passes (141 of 703 windows sampled); the kit has no antenna rules | R2, T1 | 17ca33b, de1e73a |
+| Coverage | 90% of lines and branches | top 99.6% lines, 99.0% branches; engine 99.3%, 99.2%; Jones 99.3%, 99.3% | S1 | d1030b0 |
+| Mutants caught | 85% overall, 70% control | top 29/30, 20/20; engine 29/30, 18/20; Jones 29/30, 19/20 | S1 | d1030b0 |
+| Gate-level bench | every run passes | every run passes at every level from three random starts and from all ones | S1 | d1030b0 |
+| Reset state of control outputs | none unknown | none unknown on the routed netlists of every level (414 cycles) | S1, reset_xcheck.py | d1030b0 |
+| Setup at SS, sign-off | 0 ps | engine -0.4 (missed), Jones +7.0, top +23.8 ps | S1 | d1030b0 |
+| Hold at FF, sign-off | 0 ps | engine +3.8, Jones +3.5, top +10.0 ps | S1 | d1030b0 |
+| Port-register skew | 44.4 ps | engine 26.5, Jones 46.8 (missed), top 20.2 ps | S1 | d1030b0 |
+| Clock-pin slew at TT | 60 ps | engine 49.2, Jones 73.1 (missed), top 32.8 ps | S1 | d1030b0 |
+| Static IR drop | 1% per partition, 2% top | engine 0.48%, Jones 0.39%, top 1.81% VDD, 1.54% VSS at 263.8 mW | S1 | d1030b0 |
+| Hold buffers | under 10% of cell area | engine 6.1%, Jones 5.4%, top 3.5% | S1, cell_mix.py | d1030b0 |
+| SLVT cells | at most 25% | engine 16.2%, Jones 16.4%, top 19.6% | S1, cell_mix.py | d1030b0 |
+| Insertion delay, flat | at most 595 ps | 492.4 ps at SS, 302.3 ps at FF | S1, flat_timing.py | d1030b0 |
+| Skew across both levels | at most 100 ps | 91.1 ps at SS, 59.4 ps at FF, late against late (84.7 and 54.4 early) | S1, flat_timing.py | d1030b0 |
+| Boundary bits, flat | hold and setup met | every one of 1,166 boundary pins met at SS and FF | S1, flat_timing.py | d1030b0 |
+| Scan chains | every chain shifts | all 13 chains shift on the routed netlists (153 to 1,757 flops) | S1, scan_shift.py | d1030b0 |
+| DRC, LVS | `signoff` | DRC and LVS pass at every level (no marker beyond a stock block's); the kit has no antenna rules | S1 | d1030b0 |
+| Outline | frozen, 2:1 | 369.90 x 184.95 um (68,413 um2); engine 112.51 x 76.43, Jones unit 100.42 x 172.35 um | S1 | d1030b0 |
+| Engine cells | about 22,000 | 23,148 | S1 synthesis | 193a8a0 |
+| Jones unit cells | about 20,000 | 33,050 | S1 synthesis | 193a8a0 |
+| Top cells (own) | about 11,000 | 15,942 | S1 synthesis | d1030b0 |
+| All levels | about 119,000 | 141,584 (4 engines) | S1 | d1030b0 |
 
 The partition latency table is in `doc/latency_table.rst`, generated by
-`make latency-table`, and section 12.3 of the specification includes it.
+`make latency-table` in run S1, and section 12.3 of the specification
+includes it. The port budgets are in `doc/budgets.rst`, generated by
+`make budgets`.
+
+## Release 1.0
+
+Release 1.0 is run S1 (`runs/s1_release.rst`): `make signoff` in a fresh
+clone with `build/` empty, started at commit `193a8a0`, with the later commits
+listed in the record pulled in before the steps that read them. It holds the
+RTL (frozen at `ce84c28`, with the assertion guards as the only later
+change), the flow that builds every level to GDS with the routed-database
+ECO, the constraints and sign-off configurations, and the hand-off targets.
+To rebuild it, clone the repository at `d1030b0` or later, link `build/` to an
+empty folder, and run `make signoff`, then `make handoff` for the views. The
+wall time of S1 was 2 h 20 min from the clean checkout to the end of the partitions' sign-off and the top's flow, then 26 min for the top's sign-off, with the own checks (13 min for flat timing and its self-test side by side, 9 min for the scan shift) beside it. What is open is listed under "Open".
 
 ## RTL freeze
 
 The RTL is frozen at commit `ce84c28`, with the die outline of 369.90 x
-184.95 um (2:1) that the partitions' 54% starting utilization gives after
-synthesis with Booth multipliers. From here on an RTL change needs a reason
-from a report, a review or a failing test. The first such change is queued:
-the gate-level bench fails because the top's RTL assertions fire before any
-reset in a run from a random state (`signoff/pending`, run R2), and guarding
-them changes the synthesized netlists, so it waits for the next full build.
+184.95 um (2:1) that the partitions' 54% starting utilization gave after
+synthesis with Booth multipliers. The outline is now a locked goal of each
+level's sign-off. The one change since is the guard of the RTL assertions,
+which the failing gate-level bench of runs R2 and T1 called for; it is
+recorded with its reason in `runs/s1_release.rst`.
 
 ## Tools
 
@@ -98,7 +115,7 @@ runs `signoff --early` on every level.
 | `make handoff` | views of every routed level in `build/handoff/`, the pin check of the top's LEF, both generated tables and `build/handoff/MANIFEST.txt` (run label `RUN`, default `local`) |
 | `make -f flow/Makefile STAGE-LEVEL` | one level up to a stage (synth, floorplan, place, cts, route, final, views) |
 
-`make signoff` takes about three hours on 15 cores. `build/` holds every
+`make signoff` took about 2 h 50 min on 15 cores in run S1. `build/` holds every
 result and is never committed. The project's own checks each have a self-test
 that must fail on a planted fault (`--selftest`).
 
@@ -118,18 +135,27 @@ that must fail on a planted fault (`--selftest`).
 
 ## Open
 
-Every open sign-off item stands in `signoff/pending` with its figure. In short:
+Every open sign-off item stands in `signoff/pending` with its figure and
+cause. In short:
 
-- The engine breaks the 320 ps slew limit at 39 pins of one 59-load net; an
-  ECO that splits it is not written.
-- The Jones unit misses setup by 1.6 ps and hold by 1.0 ps; no ECO written.
-- The gate-level bench fails on the RTL assertions before reset (see RTL
-  freeze).
-- The top misses skew across both levels (177 ps against 100), port-register
-  skew at the load unit (107 ps against 44), hold on 58 scan paths of the load
-  unit FIFO at FF (-26.5 ps), slew at two clock buffers (335 ps against 320)
-  and static IR drop (7.8% against 2%); one scan input lacks a port buffer.
-- The Jones unit is 62% above its planned 20,000 cells, and all levels 20%
+- The engine misses setup at SS by 0.4 ps on one accumulator path in run S1,
+  after two ECO rounds took it from -35.7 ps. The run before at the same
+  sources (R3) met it by 8.0 ps without a round, so placement differs from
+  run to run, and the ECO now makes up to three rounds.
+- The Jones unit misses clock-pin slew at TT (73.1 ps against 60) at ten
+  flops of one leaf behind a clock gate, and port-register skew at SS (46.8 ps
+  against 44.4) at four broadcast tag registers, in run S1. Run R3 met both.
+- The top's `levels` check fails while either partition is not signed off.
+- Flat timing passes, with 9 ps of skew margin at SS, most of the skew being the Jones unit's own 72 ps of late spread.
+- The ECO's round criterion counts two slew items at the top that its repair
+  does not change, so the top made all three rounds in run S1.
+- Three of the six mutant survivors are undecided by the formal check and two
+  have counterexamples at module level (`runs/b1_function.rst`); they stay
+  listed as weaknesses of the bench.
+- The Jones unit is 65% above its planned 20,000 cells, and all levels 19%
   above 119,000.
-- Mutant survivors are listed in `runs/b1_function.rst` with the reason each
-  one changes no output.
+- The release run S1 stopped after the partitions' sign-off, because a failed
+  partition verdict ended `make signoff` before the top's sign-off; the top's
+  sign-off was then run by hand with the same target in that checkout, and
+  the own checks with their targets in a second clone of the same commit that
+  reads the same databases. `make signoff` now runs every step and fails at the end.
