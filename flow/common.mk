@@ -98,6 +98,8 @@ export SCAN_CHAINS ?= scan_in[0] scan_out[0] core_clk scan_in[1] scan_out[1] cor
 # Repair on the routed database with extracted parasitics, after
 # detailed routing and before fill (eco.tcl)
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/eco.tcl
+# A round's repair lost up to 12 ps of setup to legalization and new
+# wires in run S1 (engine, +3.8 ps repaired, -8.4 ps routed)
 export ECO_ROUNDS            = 3
-export ECO_SETUP_MARGIN      = 3
+export ECO_SETUP_MARGIN      = 10
 export ECO_HOLD_MARGIN       = 3

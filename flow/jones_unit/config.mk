@@ -23,6 +23,18 @@ export CORE_AREA        = 1.08 1.08 99.34 171.27
 export PDN_TCL           = $(FLOW_DIR)/scripts/pdn_partition.tcl
 
 # ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Leaf buffers go back to their registers after the tree (post_cts.tcl)
+export CLOCK_LEAF_RELOCATE = 1
+
+# The branches behind clock gates are moved onto the register mean.
+# Their means spread 55 ps at SS in run S1, and the late free branch
+# broke the port skew limit.
+export CLOCK_BRANCH_BALANCE = 1
+
+# ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
 

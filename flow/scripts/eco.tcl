@@ -51,10 +51,12 @@ proc eco::slack {kind} {
 proc eco::figures {label} {
   set setup [slack max]
   set hold  [slack min]
+  set slew  [sta::max_slew_violation_count]
+  set cap   [sta::max_capacitance_violation_count]
   say [format "%-28s setup %+8.1f ps  hold %+8.1f ps  tns %+10.1f ps  slew %d  cap %d" \
     $label $setup $hold [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  return [list $setup $hold]
+    $slew $cap]
+  return [list [format %.1f $setup] [format %.1f $hold] $slew $cap]
 }
 
 # Pins and placement of every net, to find the nets that changed
@@ -155,8 +157,9 @@ proc eco::run {} {
   }
 
   extract 5_2_eco_0
-  lassign [figures "Routed, before the ECO"] setup hold
+  set state [figures "Routed, before the ECO"]
   for {set number 1} {$number <= $::env(ECO_ROUNDS)} {incr number} {
+    lassign $state setup hold
     if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && [sta::max_slew_violation_count] == 0 \
           && [sta::max_capacitance_violation_count] == 0} {
       say "Met on the extracted wires with the hold margin, no further round"
@@ -164,7 +167,15 @@ proc eco::run {} {
     }
     round $number
     extract 5_2_eco_$number
-    lassign [figures "After round $number"] setup hold
+    set previous $state
+    set state [figures "After round $number"]
+
+    # A round that changed no figure leaves misses that repair can't
+    # mend (run S1: two slew pins at the top stayed through three rounds)
+    if {$state eq $previous} {
+      say "No figure changed in round $number, no further round"
+      break
+    }
   }
   report_checks -path_delay max -format full_clock_expanded -digits 1 >> $::env(REPORTS_DIR)/5_2_eco.rpt
   report_checks -path_delay min -format full_clock_expanded -digits 1 >> $::env(REPORTS_DIR)/5_2_eco.rpt

@@ -6,6 +6,62 @@
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------
+# Leaf buffers
+# ------------------------------------------------------------------
+
+# The tree builder moves a leaf buffer that falls on a macro to the
+# nearest free rows, which can be far from its registers. In run S1 a
+# Jones unit leaf stood 76 um from its ten registers, and its net broke
+# the clock slew limit. A leaf buffer more than 10 um from the centroid
+# of its registers moves there, with its dummy loads.
+if {[info exists ::env(CLOCK_LEAF_RELOCATE)] && $::env(CLOCK_LEAF_RELOCATE)} {
+  set micron [$block getDbUnitsPerMicron]
+  set relocated 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set count  0
+    set sum_x  0
+    set sum_y  0
+    set loads  {}
+    set leaf   1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set sink [$iterm getInst]
+      if {[string match clkload* [$sink getName]]} {
+        lappend loads $sink
+        continue
+      }
+      if {![string match SDFH* [[$sink getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+      lassign [$sink getLocation] x y
+      incr count
+      incr sum_x $x
+      incr sum_y $y
+    }
+    if {!$leaf || $count == 0} continue
+    set center_x [expr {$sum_x / $count}]
+    set center_y [expr {$sum_y / $count}]
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($center_x - $x) + abs($center_y - $y)}]
+    if {$distance < 10 * $micron} continue
+    foreach moving [concat [list $inst] $loads] {
+      $moving setLocation $center_x $center_y
+    }
+    incr relocated
+    puts [format "Leaf %s moved %.1f um to its %d registers" [$inst getName] \
+      [expr {double($distance) / $micron}] $count]
+  }
+  if {$relocated > 0} {
+    detailed_placement
+  }
+  puts "Leaf buffers moved: $relocated"
+}
+
+# ------------------------------------------------------------------
 # Memory clock pins
 # ------------------------------------------------------------------
 
@@ -174,6 +230,20 @@ if {[info exists ::env(SCAN_EN_FREE)]} {
   set_false_path -from [get_ports scan_en]
 }
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Clock gate branches
+# ------------------------------------------------------------------
+
+# The tree builder balances the branches behind clock gates against
+# each other and against the free registers only coarsely. In run S1
+# the Jones unit's branch means spread from 266 to 321 ps at SS around
+# a register mean of 280 ps, and its free registers, which hold port
+# registers, broke the port skew limit. Each branch off the mean by
+# more than half a buffer moves by one stage a pass.
+if {[info exists ::env(CLOCK_BRANCH_BALANCE)] && $::env(CLOCK_BRANCH_BALANCE)} {
+  source $::env(FLOW_DIR)/scripts/balance_branches.tcl
+}
 
 # ------------------------------------------------------------------
 # Clock pin delays
