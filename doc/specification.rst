@@ -569,6 +569,25 @@ feeds the nearest register leaf buffer, moved up the tree or followed by a
 buffer chain until the memory's clock pin is within half a buffer delay of the
 registers' mean latency at SS.
 
+The tree builder moves a buffer that falls on a macro to the nearest free
+rows, which put one Jones unit leaf 76 um from its ten registers in run S1 and
+broke the clock slew limit there. After the tree, every leaf buffer that stands
+more than 10 um from the centroid of its registers is moved to it, together
+with its dummy loads.
+
+In the Jones unit the branches of the tree are then balanced
+(``flow/scripts/balance_branches.tcl``). A branch is the largest part of the
+tree whose registers all sit behind one clock gate, or all behind none, and
+that drives no memory. Each branch whose mean latency at SS is more than 14 ps
+(about half a buffer delay) from the registers' mean moves by one stage, and
+this is repeated up to four times. A late branch loses the chain buffer at its
+root, or its root is moved above the buffer that drives it. An early branch
+gets a ``BUFx4_ASAP7_75t_L`` ahead of its root. The memories are aligned after
+this, to the new mean. In run S1 the Jones unit's branch means spread from 266
+to 321 ps at SS, and the late ungated branch, which holds port registers, broke
+the port skew limit. The engine's branches, which spread 40 ps in that run, are
+left as built, because its latest branch captures the engine's worst setup path.
+
 12.1 Top-level distribution
 ---------------------------
 

@@ -43,8 +43,9 @@ LEVELS = {
         "supply_pin_layer": "M6",
         "pins": [
             ("table_write_* run_* snapshot_done", "west", 0.0, 1.0),
-            ("core_reset scan_* saturation*", "west", 0.5, 1.0),
+            ("core_reset scan_*", "west", 0.5, 1.0),
             ("bcast_* table_credit", "east", 0.0, 1.0),
+            ("saturation*", "east", 0.5, 1.0),
             ("core_clk", "south", 0.3, 0.7),
         ],
         "macros": [

@@ -29,7 +29,7 @@ export PDN_TCL           = $(FLOW_DIR)/scripts/pdn_partition.tcl
 # Leaf buffers go back to their registers after the tree (post_cts.tcl)
 export CLOCK_LEAF_RELOCATE = 1
 
-# Branch means spread 54 ps at SS in run S1, within the port skew limit.
+# Branch means spread 40 ps at SS in run S1, within the port skew limit.
 # The late free branch holds the accumulator's saturation flag, the
 # engine's worst setup path, so the branches are left as built.
 export CLOCK_BRANCH_BALANCE = 0
