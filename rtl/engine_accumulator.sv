@@ -27,9 +27,6 @@ module engine_accumulator (
   input  logic          saturation_clear
 );
 
-  localparam logic signed [26:0] SAT_HIGH = 27'sd8388607;
-  localparam logic signed [26:0] SAT_LOW  = -27'sd8388608;
-
   // ------------------------------------------------------------------
   // Accumulator macros
   // ------------------------------------------------------------------
@@ -118,17 +115,24 @@ module engine_accumulator (
 
   for (genvar j = 0; j < 8; j++) begin : g_add
     logic signed [26:0] sum;
+    logic               above;
+    logic               below;
 
     assign sum = (scaled_first ? 27'sd0 : 27'($signed(accumulator_q[24 * j +: 24])))
                + 27'($signed(scaled_data[26 * j +: 26]));
 
-    assign clamped[j] = sum > SAT_HIGH || sum < SAT_LOW;
+    // The sum fits 24 bits exactly when its top four bits are equal.
+    // Testing them instead of comparing all 27 bits took the chain of
+    // comparators off the engine's worst setup path (run S2).
+    assign above = !sum[26] && sum[25:23] != 3'b000;
+    assign below =  sum[26] && sum[25:23] != 3'b111;
+    assign clamped[j] = above || below;
 
     always_ff @(posedge clock) begin
       if (scaled_valid) begin
-        if (sum > SAT_HIGH) begin
+        if (above) begin
           write_data[24 * j +: 24] <= 24'h7fffff;
-        end else if (sum < SAT_LOW) begin
+        end else if (below) begin
           write_data[24 * j +: 24] <= 24'h800000;
         end else begin
           write_data[24 * j +: 24] <= sum[23:0];
