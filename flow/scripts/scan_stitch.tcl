@@ -244,6 +244,34 @@ proc scan_stitch::run {} {
   }
   close $out
 
+  # A tie cell still serving a flop kept off the chains stands where
+  # placement put it for sixteen flops. In run S2 the top's reset
+  # synchronizer was left 230 um from its tie cell, and its SI pin broke
+  # the slew limit. Such a tie cell moves to its remaining loads.
+  set moved 0
+  foreach net [lsort -unique $ties] {
+    set tie   ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tie [$iterm getInst]
+      } else {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {$tie eq "" || [llength $loads] == 0} continue
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [$load getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $tie setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    incr moved
+  }
+  puts "Scan stitch: $moved tie cells moved to the flops kept off the chains"
+
   # Tie cells left without a load
   set removed 0
   foreach net [lsort -unique $ties] {
