@@ -2,33 +2,33 @@ name,figure,value
 baseline_engine,bench_cycles,12651
 baseline_engine,bench_planned_source_cycles,372
 baseline_engine,bench_source_cycles,372
-baseline_engine,cell_area_um2,3567.03
+baseline_engine,cell_area_um2,3587.88
 baseline_engine,core_area_um2,8191.41
 baseline_engine,die_area_um2,8599.14
 baseline_engine,excepted_endpoints,0
 baseline_engine,exceptions,2
-baseline_engine,hold_slack_ns,0.003811
+baseline_engine,hold_slack_ns,0.005991
 baseline_engine,period_ns,0.8889
-baseline_engine,power_mw,53.9355
-baseline_engine,setup_slack_ns,-0.0004
-baseline_engine,synth_cells,23143
+baseline_engine,power_mw,53.983
+baseline_engine,setup_slack_ns,0.005568
+baseline_engine,synth_cells,23962
 baseline_engine,timed_endpoints,12142
-baseline_engine,wire_length_um,134134
+baseline_engine,wire_length_um,135919
 jones_unit,bench_cycles,12651
 jones_unit,bench_planned_source_cycles,372
 jones_unit,bench_source_cycles,372
-jones_unit,cell_area_um2,4794.22
+jones_unit,cell_area_um2,4784.31
 jones_unit,core_area_um2,16708.2
 jones_unit,die_area_um2,17307.4
 jones_unit,excepted_endpoints,0
 jones_unit,exceptions,2
-jones_unit,hold_slack_ns,0.00348
+jones_unit,hold_slack_ns,0.003487
 jones_unit,period_ns,0.8889
-jones_unit,power_mw,37.9897
-jones_unit,setup_slack_ns,0.00695
+jones_unit,power_mw,37.9685
+jones_unit,setup_slack_ns,0.003681
 jones_unit,synth_cells,33045
 jones_unit,timed_endpoints,15386
-jones_unit,wire_length_um,191124
+jones_unit,wire_length_um,190993
 visibility_predictor,bench_cycles,12651
 visibility_predictor,bench_planned_source_cycles,372
 visibility_predictor,bench_source_cycles,372
