@@ -229,7 +229,7 @@ them, and a case that no run contains yet is marked as not yet tested.
        latency table of the routed partitions (``make latency-table``) and
        centers it with the same measure as the taps.
      - ``scripts/flat_timing.py`` on the routed levels: skew 93.0 ps in run
-       T2 and 91.1 ps at SS in run S1
+       T2, 91.1 ps at SS in run S1 and 85.4 ps in run S3
    * - K2
      - Partition scan flops counted as top port registers
      - With 355 ps budgets on the scan ports in ``func``, the first and last
@@ -240,8 +240,8 @@ them, and a case that no run contains yet is marked as not yet tested.
        their Liberty views, so its port registers are the top's own (250 on
        ``core_clk`` in run T1). Each partition's chain ends are judged in the
        partition's own run.
-     - ``signoff`` clocks at the top (250 port registers, 20.2 ps in run S1)
-       and in each partition (run S1)
+     - ``signoff`` clocks at the top (250 port registers, 20.2 ps in run S1,
+       12.7 ps in run S3) and in each partition (runs S1 and S3)
    * - K3
      - Pad error wider than budgeted
      - A ``BUFx4_ASAP7_75t_L`` pad adds about 27 ps at SS, so a line could end
@@ -250,8 +250,8 @@ them, and a case that no run contains yet is marked as not yet tested.
      - The first step is the measured pad delay, and the buffer that drives
        each line's load is then sized from ``BUFx2`` to ``BUFx12`` to the
        strength nearest the target.
-     - Trunk report of the tree step: every line within 9 ps in run T2 and
-       6 ps in run S1
+     - Trunk report of the tree step: every line within 9 ps in run T2,
+       6 ps in run S1 and 12 ps in run S3
    * - K4
      - One extra stage on every line
      - Each line starts with a buffer at the root, so the root drives one
@@ -259,7 +259,8 @@ them, and a case that no run contains yet is marked as not yet tested.
      - low
      - Kept on purpose. The root then drives twelve short inputs instead of
        twelve long wires. The stage is inside the insertion budget.
-     - Insertion from ``scripts/flat_timing.py``: 492.4 ps at SS (run S1)
+     - Insertion from ``scripts/flat_timing.py``: 492.4 ps at SS (run S1), 496.9 ps
+       (run S3)
    * - K5
      - Hold repair stalled after the tree
      - In the trial 330 hold buffers went in while the worst hold slack
@@ -269,4 +270,4 @@ them, and a case that no run contains yet is marked as not yet tested.
        margin (``flow/scripts/eco.tcl``), and the hold-buffer share is
        checked.
      - ``scripts/cell_mix.py`` on the final databases: hold buffers 3.5% of
-       the top's cell area (run S1)
+       the top's cell area (run S1), 3.2% (run S3)

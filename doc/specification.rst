@@ -657,21 +657,25 @@ against early, the derate of 0.95 scales every path alike and the budget is the
 same. Hold across a boundary sees the early launch against the late capture,
 which the port budgets of section 15 and the flat boundary check cover.
 
-The release run S1 measured the figures below with ``scripts/flat_timing.py``
-on the extracted parasitics of all three levels. Every line of the trunk
-landed within 6 ps of its 450 ps target at SS in the tree step.
+The release runs measured the figures below with ``scripts/flat_timing.py``
+on the extracted parasitics of all three levels. In run S1 every line of the
+trunk landed within 6 ps of its 450 ps target at SS in the tree step, and in
+run S3 within 12 ps of its 451 ps target (439 to 455 ps).
 
-=====================================  ============  ============  ==========
-Figure                                 SS            FF            Limit
-=====================================  ============  ============  ==========
-Insertion, latest late arrival         492.4 ps      302.3 ps      595 ps
-Skew, late against late                91.1 ps       59.4 ps       100 ps
-Skew, early against early              84.7 ps       54.4 ps       100 ps
-Jones unit's own late spread           72.3 ps       50.6 ps       n/a
-=====================================  ============  ============  ==========
+=====================================  ============  ============  ============  ============  ==========
+Figure                                 S1, SS        S1, FF        S3, SS        S3, FF        Limit
+=====================================  ============  ============  ============  ============  ==========
+Insertion, latest late arrival         492.4 ps      302.3 ps      496.9 ps      306.2 ps      595 ps
+Skew, late against late                91.1 ps       59.4 ps       85.4 ps       63.1 ps       100 ps
+Skew, early against early              84.7 ps       54.4 ps       81.8 ps       58.5 ps       100 ps
+Jones unit's own late spread           72.3 ps       50.6 ps       50.0 ps       35.5 ps       n/a
+=====================================  ============  ============  ============  ============  ==========
 
-The Jones unit's own spread is most of the skew, so its tree is where the
-next margin lies.
+In S1 the Jones unit's own spread was most of the skew. With its branches
+balanced (S3) its sinks spread 50.0 ps late at SS, and the skew is now the
+distance from the Jones unit's earliest sinks (matrix-product multipliers) to
+the engines' latest (term multipliers). The Jones unit's own spread is that of its flops in
+the latency table of each run (section 12.3).
 
 After the tree the SDC is read again, so that port budgets follow the built
 tree, and setup and then hold are repaired with 10 ps of hold margin at both
@@ -977,10 +981,11 @@ New    Bumps, 25 um pads    1.81%, ``u_engine2`` (top's cells       1.54%, ``u_e
 New    Bumps, 16 um pads    2.26%, ``u_engine2``                    1.97%, ``u_engine1``               Routed-database estimate
 New    One point a bump     3.34%, ``u_engine2``                    n/a                                Routed-database estimate
 New    Bumps, 25 um pads    1.81%, ``u_engine2`` (307.2, 142.6)     1.54%, ``u_engine1`` (182.8, 50)   Sign-off, run S1, 263.8 mW
+New    Bumps, 25 um pads    1.81%, ``u_engine2`` (307.2, 142.6)     1.54%, ``u_engine1`` (182.8, 50)   Sign-off, run S3, 263.9 mW
 =====  ===================  ======================================  =================================  ==========================
 
 The new grid meets the 2% limit with 25 um pads, which sign-off confirmed in
-run S1 (maps in ``runs/pictures/visibility_predictor_ir_vdd.png`` and
+runs S1 and S3 (maps of S3 in ``runs/pictures/visibility_predictor_ir_vdd.png`` and
 ``_vss.png``), and misses the 1.5% aim at the engines by 2.2 mV on VDD. The top's own cells stay below 1.2%. The drop
 depends on the bumps: with 16 um pads it exceeds the limit, and a bump array
 that leaves an engine's middle line more than about 12.5 um from both bump
@@ -1062,7 +1067,7 @@ Static IR drop                                     1% per partition, 2% top    `
 =================================================  ==========================  ===================================
 
 The figures of the routed design are kept with the run records, each with the
-run that made it. Flat timing of the release run S1 gave 492.4 ps of insertion
-delay and 91.1 ps of skew at SS (302.3 ps and 59.4 ps at FF), and met hold and
+run that made it. Flat timing of the release run S3 gave 496.9 ps of insertion
+delay and 85.4 ps of skew at SS (306.2 ps and 63.1 ps at FF), and met hold and
 setup on every boundary bit at SS and FF. Run T1, with one stock tree at the
 top, had given 589.6 ps and 177.4 ps.

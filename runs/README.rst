@@ -37,6 +37,13 @@ T2   visibility_predictor  signoff  +27.5     0         +4.0    0         0    1
 S1   baseline_engine       signoff  -0.4      -0.4      +3.8    0         0    23,148  4,337
 S1   jones_unit            signoff  +7.0      0         +3.5    0         0    33,050  8,965
 S1   visibility_predictor  signoff  +23.8     0         +10.0   0         0    15,942  n/a
+S2   baseline_engine       signoff  -2.0      n/a       +6.3    0         0    23,148  4,337
+S2   jones_unit            signoff  +3.7      0         +3.5    0         0    33,050  8,965
+S2   visibility_predictor  signoff  +19.1     0         +10.0   0         0    15,942  n/a
+E3   baseline_engine       signoff  +5.6      0         +6.0    0         0    23,967  4,422
+S3   baseline_engine       signoff  +5.2      0         +5.9    0         0    23,967  4,422
+S3   jones_unit            signoff  +2.7      0         +3.9    0         0    33,050  8,965
+S3   visibility_predictor  signoff  +18.6     0         +10.0   0         0    15,942  n/a
 ===  ====================  =======  ========  ========  ======  ========  ===  ======  ==========
 
 Cells and area are those of synthesis (``synth_stat.txt``), macros included in
@@ -52,9 +59,13 @@ the area. The records:
 - ``t1_top.rst``: routed top, its sign-off, flat timing and the project's own checks.
 - ``t2_top_trunk.rst``: the top's own clock trunk on the R3 partitions, flat skew 93 ps.
 - ``s1_release.rst``: release run, ``make signoff`` from a clean checkout, with the partitions (R3 is the same flow in the working tree).
+- ``s2_closure.rst``: S2, ``make signoff`` from a clean checkout with the S1 fixes (engine 2.0 ps short, one slew pin at the top); E3, the engine after its range-check change, SIGNOFF PASS; T3, the top on E3, lost before its sign-off.
+- ``s3_release.rst``: release run S3, ``make signoff`` from a clean checkout of ``83f85d5``: SIGNOFF PASS at all three levels, every own check passed.
+- ``s3_signoff_top.txt``: the summary lines of the top's sign-off in S3.
 
 The pictures in ``pictures/`` are drawn by ``scripts/layout_picture.py``
 (cells coloured by unit, clock buffers red, macros and partitions in grey):
-``*_placed.png`` from the P3 databases, ``*_routed.png`` from S1. ``*_clock.png`` are drawn by
-``scripts/clock_picture.py`` (``make clock-pictures``) from S1: each clock sink coloured by its late latency
-at SS, tree buffers black.
+``*_placed.png`` from the P3 databases, ``*_routed.png`` from S3. ``*_clock.png`` are drawn by
+``scripts/clock_picture.py`` (``make clock-pictures``) from S3: each clock sink coloured by its late latency
+at SS, tree buffers black. ``visibility_predictor_ir_*.png`` are drawn by ``scripts/ir_map.py`` from the
+voltage files of the top's S3 sign-off.

@@ -11,78 +11,94 @@ gating. The specification is `doc/specification.rst`, the ports and registers
 are in `doc/interface.rst`, and `doc/integration.rst` gives the rules for the
 surrounding system.
 
-![Top level after routing (run S1)](runs/pictures/visibility_predictor_routed.png)
+![Top level after routing (run S3)](runs/pictures/visibility_predictor_routed.png)
 
-The picture shows the release run S1: the Jones unit on the west, four engines
+The picture shows the release run S3: the Jones unit on the west, four engines
 in two rows around the spine, and the top's own cells in the west strip (load
 unit), the channel east of the Jones unit (ring node), the south strip and
 the spine (broadcast stations and drain).
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is run S1, one `make signoff`
-from a clean checkout (section "Release 1.0"). Its verdicts are
-SIGNOFF FAIL at every level, each on listed items only: `baseline_engine` on setup (-0.4 ps), `jones_unit` on clocks (clock-pin slew at one gated leaf, port-register skew 2.3 ps over), and `visibility_predictor` on electrical (slew at two pins of one net) with `levels` open behind the partitions. Every other check passed at every level, and the project's own checks all passed on the same databases, flat timing included. Every miss stands in `signoff/pending` with its figure and cause.
+The design is **signed off** at its targets. Release 2.0 is run S3, one
+`make signoff` from a clean checkout of commit `83f85d5` with `build/` empty
+(`runs/s3_release.rst`). It gave **SIGNOFF PASS** at every level:
+
+```
+SIGNOFF PASS jones_unit: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS baseline_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS visibility_predictor: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+```
+
+The project's own checks (scan shift at every level, the four-state reset
+check on the routed netlists, flat timing and its self-test, the cell mix)
+all passed on the same databases in the same command. `signoff/pending` is
+empty. What is still weak is listed under "Open".
 
 ## Targets and results
 
 Each figure names the run (records in `runs/`) and the commit of the sources
-that produced it. Run S1 is the release run at `193a8a0` for the partitions'
-flows and `d1030b0` for the top's flow and every `signoff` run
-(`runs/s1_release.rst`).
+that produced it. Run S3 is the release run at `83f85d5`, for every level's
+flow, every `signoff` run and every own check (`runs/s3_release.rst`).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Source cycles (term interval 3) | at most 496, at most 124 x interval | 372 (planned 372) | bench test=workload | 1b8c23d |
+| Source cycles (term interval 3) | at most 496, at most 124 x interval | 372 (planned 372) | S3, bench test=workload | 83f85d5 |
 | Broadcast latency | at most 5 cycles, equal in all engines | 4 in each engine | B1, measure_latency.py | 1b8c23d |
 | Drain latency | at most 5 cycles | 3 (beat 0), 4 (beat 1) | B1, measure_latency.py | 1b8c23d |
-| Coverage | 90% of lines and branches | top 99.6% lines, 99.0% branches; engine 99.3%, 99.2%; Jones 99.3%, 99.3% | S1 | d1030b0 |
-| Mutants caught | 85% overall, 70% control | top 29/30, 20/20; engine 29/30, 18/20; Jones 29/30, 19/20 | S1 | d1030b0 |
-| Gate-level bench | every run passes | every run passes at every level from three random starts and from all ones | S1 | d1030b0 |
-| Reset state of control outputs | none unknown | none unknown on the routed netlists of every level (414 cycles) | S1, reset_xcheck.py | d1030b0 |
-| Setup at SS, sign-off | 0 ps | engine -0.4 (missed), Jones +7.0, top +23.8 ps | S1 | d1030b0 |
-| Hold at FF, sign-off | 0 ps | engine +3.8, Jones +3.5, top +10.0 ps | S1 | d1030b0 |
-| Port-register skew | 44.4 ps | engine 26.5, Jones 46.8 (missed), top 20.2 ps | S1 | d1030b0 |
-| Clock-pin slew at TT | 60 ps | engine 49.2, Jones 73.1 (missed), top 32.8 ps | S1 | d1030b0 |
-| Static IR drop | 1% per partition, 2% top | engine 0.48%, Jones 0.39%, top 1.81% VDD, 1.54% VSS at 263.8 mW | S1 | d1030b0 |
-| Hold buffers | under 10% of cell area | engine 6.1%, Jones 5.4%, top 3.5% | S1, cell_mix.py | d1030b0 |
-| SLVT cells | at most 25% | engine 16.2%, Jones 16.4%, top 19.6% | S1, cell_mix.py | d1030b0 |
-| Insertion delay, flat | at most 595 ps | 492.4 ps at SS, 302.3 ps at FF | S1, flat_timing.py | d1030b0 |
-| Skew across both levels | at most 100 ps | 91.1 ps at SS, 59.4 ps at FF, late against late (84.7 and 54.4 early) | S1, flat_timing.py | d1030b0 |
-| Boundary bits, flat | hold and setup met | every one of 1,166 boundary pins met at SS and FF | S1, flat_timing.py | d1030b0 |
-| Scan chains | every chain shifts | all 13 chains shift on the routed netlists (153 to 1,757 flops) | S1, scan_shift.py | d1030b0 |
-| DRC, LVS | `signoff` | DRC and LVS pass at every level (no marker beyond a stock block's); the kit has no antenna rules | S1 | d1030b0 |
-| Outline | frozen, 2:1 | 369.90 x 184.95 um (68,413 um2); engine 112.51 x 76.43, Jones unit 100.42 x 172.35 um | S1 | d1030b0 |
-| Engine cells | about 22,000 | 23,148 | S1 synthesis | 193a8a0 |
-| Jones unit cells | about 20,000 | 33,050 | S1 synthesis | 193a8a0 |
-| Top cells (own) | about 11,000 | 15,942 | S1 synthesis | d1030b0 |
-| All levels | about 119,000 | 141,584 (4 engines) | S1 | d1030b0 |
+| Coverage | 90% of lines and branches | top 99.6% lines, 99.0% branches; engine 99.3%, 99.2%; Jones 99.3%, 99.3% | S3 | 83f85d5 |
+| Mutants caught | 85% overall, 70% control | top 29/30, 20/20; engine 29/30, 18/20; Jones 29/30, 19/20 | S3 | 83f85d5 |
+| Gate-level bench | every run passes | every run passes at every level from three random starts and from all ones | S3 | 83f85d5 |
+| Reset state of control outputs | none unknown | none unknown on the routed netlists of every level (414 core_clk, 72 ring_clk cycles) | S3, reset_xcheck.py | 83f85d5 |
+| Setup at SS, sign-off | 0 ps | engine +5.2, Jones +2.7, top +18.6 ps | S3 | 83f85d5 |
+| Hold at FF, sign-off | 0 ps | engine +5.9, Jones +3.9, top +10.0 ps | S3 | 83f85d5 |
+| Port-register skew | 44.4 ps | engine 34.3, Jones 32.1, top 12.7 ps | S3 | 83f85d5 |
+| Clock-pin slew at TT | 60 ps | engine 26.6, Jones 26.1, top 47.9 ps | S3 | 83f85d5 |
+| Data slew | 320 ps | no pin over at any level; top worst 277.1 ps at SS | S3 | 83f85d5 |
+| Static IR drop | 1% per partition, 2% top | engine 0.48%, Jones 0.48%, top 1.81% VDD, 1.54% VSS at 263.9 mW | S3 | 83f85d5 |
+| Hold buffers | under 10% of cell area | engine 6.4%, Jones 5.3%, top 3.2% | S3, cell_mix.py | 83f85d5 |
+| SLVT cells | at most 25% | engine 16.5%, Jones 16.4%, top 19.7% | S3, cell_mix.py | 83f85d5 |
+| Insertion delay, flat | at most 595 ps | 496.9 ps at SS, 306.2 ps at FF | S3, flat_timing.py | 83f85d5 |
+| Skew across both levels | at most 100 ps | 85.4 ps at SS, 63.1 ps at FF, late against late (81.8 and 58.5 early) | S3, flat_timing.py | 83f85d5 |
+| Boundary bits, flat | hold and setup met | every partition pin met at SS and FF | S3, flat_timing.py | 83f85d5 |
+| Scan chains | every chain shifts | all 13 chains at the top (153 to 1,757 flops) and both chains of each partition shift on the routed netlists | S3, scan_shift.py | 83f85d5 |
+| DRC, LVS | `signoff` | DRC and LVS pass at every level (no marker beyond a stock block's); the kit has no antenna rules | S3 | 83f85d5 |
+| Outline | frozen, 2:1 | 369.90 x 184.95 um (68,413 um2); engine 112.51 x 76.43, Jones unit 100.42 x 172.35 um | S3 | 83f85d5 |
+| Engine cells | about 22,000 | 23,967 | S3 synthesis | 83f85d5 |
+| Jones unit cells | about 20,000 | 33,050 | S3 synthesis | 83f85d5 |
+| Top cells (own) | about 11,000 | 15,942 | S3 synthesis | 83f85d5 |
+| All levels | about 119,000 | 144,860 (4 engines) | S3 synthesis | 83f85d5 |
 
 The partition latency table is in `doc/latency_table.rst`, generated by
-`make latency-table` in run S1, and section 12.3 of the specification
+`make latency-table` in run S3, and section 12.3 of the specification
 includes it. The port budgets are in `doc/budgets.rst`, generated by
 `make budgets`.
 
-## Release 1.0
+## Release 2.0
 
-Release 1.0 is run S1 (`runs/s1_release.rst`): `make signoff` in a fresh
-clone with `build/` empty, started at commit `193a8a0`, with the later commits
-listed in the record pulled in before the steps that read them. It holds the
-RTL (frozen at `ce84c28`, with the assertion guards as the only later
-change), the flow that builds every level to GDS with the routed-database
-ECO, the constraints and sign-off configurations, and the hand-off targets.
-To rebuild it, clone the repository at `d1030b0` or later, link `build/` to an
-empty folder, and run `make signoff`, then `make handoff` for the views. The
-wall time of S1 was 2 h 20 min from the clean checkout to the end of the partitions' sign-off and the top's flow, then 26 min for the top's sign-off, with the own checks (13 min for flat timing and its self-test side by side, 9 min for the scan shift) beside it. What is open is listed under "Open".
+Release 2.0 is run S3 (`runs/s3_release.rst`): `make signoff` in a fresh
+clone of `83f85d5` with `build/` empty, 2 h 59 min on 15 cores, exit status
+0. It holds the RTL (frozen at `ce84c28`, with the two later changes below),
+the flow that builds every level to GDS with the routed-database ECO, the
+constraints and sign-off configurations, and the hand-off targets. To rebuild
+it, clone the repository at `83f85d5` or later, link `build/` to an empty
+folder, and run `make signoff`, then `make handoff` for the views. Release 1.0
+was run S1 (`runs/s1_release.rst`), which was not signed off; run S2
+(`runs/s2_closure.rst`) was the step between.
 
 ## RTL freeze
 
 The RTL is frozen at commit `ce84c28`, with the die outline of 369.90 x
 184.95 um (2:1) that the partitions' 54% starting utilization gave after
-synthesis with Booth multipliers. The outline is now a locked goal of each
-level's sign-off. The one change since is the guard of the RTL assertions,
-which the failing gate-level bench of runs R2 and T1 called for; it is
-recorded with its reason in `runs/s1_release.rst`.
+synthesis with Booth multipliers. The outline is a locked goal of each
+level's sign-off. Two changes were made since, each called for by a failing
+test or report:
+
+- the guard of the RTL assertions, which the failing gate-level bench of runs
+  R2 and T1 called for (`runs/s1_release.rst`);
+- the engine accumulator's range check by the sum's top four bits (`3424d61`),
+  which the engine's setup miss in S1 and S2 called for; Yosys proved the
+  changed module equal to the old one (`runs/s2_closure.rst`).
 
 ## Tools
 
@@ -115,7 +131,7 @@ runs `signoff --early` on every level.
 | `make handoff` | views of every routed level in `build/handoff/`, the pin check of the top's LEF, both generated tables and `build/handoff/MANIFEST.txt` (run label `RUN`, default `local`) |
 | `make -f flow/Makefile STAGE-LEVEL` | one level up to a stage (synth, floorplan, place, cts, route, final, views) |
 
-`make signoff` took about 2 h 50 min on 15 cores in run S1. `build/` holds every
+`make signoff` took 2 h 59 min on 15 cores in run S3. `build/` holds every
 result and is never committed. The project's own checks each have a self-test
 that must fail on a planted fault (`--selftest`).
 
@@ -135,27 +151,23 @@ that must fail on a planted fault (`--selftest`).
 
 ## Open
 
-Every open sign-off item stands in `signoff/pending` with its figure and
-cause. In short:
+Nothing is open in `signoff/pending`. What is still weak, from run S3 and
+the records:
 
-- The engine misses setup at SS by 0.4 ps on one accumulator path in run S1,
-  after two ECO rounds took it from -35.7 ps. The run before at the same
-  sources (R3) met it by 8.0 ps without a round, so placement differs from
-  run to run, and the ECO now makes up to three rounds.
-- The Jones unit misses clock-pin slew at TT (73.1 ps against 60) at ten
-  flops of one leaf behind a clock gate, and port-register skew at SS (46.8 ps
-  against 44.4) at four broadcast tag registers, in run S1. Run R3 met both.
-- The top's `levels` check fails while either partition is not signed off.
-- Flat timing passes, with 9 ps of skew margin at SS, most of the skew being the Jones unit's own 72 ps of late spread.
-- The ECO's round criterion counts two slew items at the top that its repair
-  does not change, so the top made all three rounds in run S1.
+- Margins are small inside the partitions: the Jones unit's setup is +2.7 ps
+  and its hold +3.9 ps, the engine's +5.2 and +5.9 ps. Placement differs from
+  run to run, and the engine missed by 0.4 and 2.0 ps in S1 and S2 at the
+  previous RTL; the routed-database ECO (up to three rounds, 10 ps setup
+  margin) is what closes such a miss.
+- Flat skew is 85.4 ps at SS against 100 (79.9 ps in S2), most of it the
+  spread between the Jones unit's early matrix-product multipliers and the
+  engines' late term multipliers.
+- The top's IR drop is 1.81% against its 2% share, at the workload's power.
 - Three of the six mutant survivors are undecided by the formal check and two
   have counterexamples at module level (`runs/b1_function.rst`); they stay
   listed as weaknesses of the bench.
-- The Jones unit is 65% above its planned 20,000 cells, and all levels 19%
-  above 119,000.
-- The release run S1 stopped after the partitions' sign-off, because a failed
-  partition verdict ended `make signoff` before the top's sign-off; the top's
-  sign-off was then run by hand with the same target in that checkout, and
-  the own checks with their targets in a second clone of the same commit that
-  reads the same databases. `make signoff` now runs every step and fails at the end.
+- The Jones unit is 65% above its planned 20,000 cells, and all levels 22%
+  above 119,000; the engine netlist grew by 819 cells with the range-check
+  change, for a cause not looked into.
+- `make handoff` and `signoff run --release` were not run on the S3
+  databases.
