@@ -62,6 +62,7 @@ the area. The records:
 - ``s2_closure.rst``: S2, ``make signoff`` from a clean checkout with the S1 fixes (engine 2.0 ps short, one slew pin at the top); E3, the engine after its range-check change, SIGNOFF PASS; T3, the top on E3, lost before its sign-off.
 - ``s3_release.rst``: release run S3, ``make signoff`` from a clean checkout of ``83f85d5``: SIGNOFF PASS at all three levels, every own check passed.
 - ``s3_signoff_top.txt``: the summary lines of the top's sign-off in S3.
+- ``s3_handoff_manifest.txt``: views handed off from S3, with their sums.
 
 The pictures in ``pictures/`` are drawn by ``scripts/layout_picture.py``
 (cells coloured by unit, clock buffers red, macros and partitions in grey):

@@ -137,10 +137,16 @@ Pictures
 (``scripts/ir_map.py`` on sign-off's ``ir/VDD.voltage.csv`` and
 ``ir/VSS.voltage.csv``) are drawn from the S3 databases and reports.
 
+Hand-off
+--------
+
+``make handoff RUN=S3`` ran afterwards in the same checkout on the S3
+databases. ``scripts/check_lef_pins.py`` passed on the top's LEF (360 pins on
+369.90 x 184.95 um, 0 failures), and the manifest of the 29 views with their
+SHA-256 sums is ``s3_handoff_manifest.txt``.
+
 What this run does not show
 ---------------------------
 
-- ``make handoff`` was not run on the S3 databases; the hand-off manifest in
-  ``s1_handoff_manifest.txt`` is that of S1.
 - ``signoff run --release`` was not run.
 - The six mutant survivors (two a level) stand as in ``b1_function.rst``.

@@ -82,7 +82,8 @@ clone of `83f85d5` with `build/` empty, 2 h 59 min on 15 cores, exit status
 the flow that builds every level to GDS with the routed-database ECO, the
 constraints and sign-off configurations, and the hand-off targets. To rebuild
 it, clone the repository at `83f85d5` or later, link `build/` to an empty
-folder, and run `make signoff`, then `make handoff` for the views. Release 1.0
+folder, and run `make signoff`, then `make handoff` for the views (the S3
+views and their sums are in `runs/s3_handoff_manifest.txt`). Release 1.0
 was run S1 (`runs/s1_release.rst`), which was not signed off; run S2
 (`runs/s2_closure.rst`) was the step between.
 
@@ -169,5 +170,4 @@ the records:
 - The Jones unit is 65% above its planned 20,000 cells, and all levels 22%
   above 119,000; the engine netlist grew by 819 cells with the range-check
   change, for a cause not looked into.
-- `make handoff` and `signoff run --release` were not run on the S3
-  databases.
+- `signoff run --release` was not run on the S3 databases.
