@@ -145,8 +145,27 @@ databases. ``scripts/check_lef_pins.py`` passed on the top's LEF (360 pins on
 369.90 x 184.95 um, 0 failures), and the manifest of the 29 views with their
 SHA-256 sums is ``s3_handoff_manifest.txt``.
 
+Release bars
+------------
+
+``signoff run signoff/NAME.toml --release`` then ran at each level in the same
+checkout on the S3 databases, each with its own ``--out`` (partitions with
+three threads each, then the top with eight). With ``--release`` the
+``record`` check compares the run's figures with ``runs/signoff.csv``, which
+the S3 sign-off had just written, and passed (17 of 17 items at each
+partition).
+
+.. code-block:: text
+
+   SIGNOFF PASS baseline_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS jones_unit: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS visibility_predictor: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 What this run does not show
 ---------------------------
 
-- ``signoff run --release`` was not run.
+- ``signoff``'s LVS traces the GDS's metal and vias to the cells' pins and
+  extracts no device, since the kit has no LVS deck, and at the top it does
+  not look inside the partitions.
+
 - The six mutant survivors (two a level) stand as in ``b1_function.rst``.

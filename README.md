@@ -33,7 +33,8 @@ SIGNOFF PASS visibility_predictor: 29 passed; not applicable: frozen, antenna, r
 The project's own checks (scan shift at every level, the four-state reset
 check on the routed netlists, flat timing and its self-test, the cell mix)
 all passed on the same databases in the same command. `signoff/pending` is
-empty. What is still weak is listed under "Open".
+empty. `signoff run --release` on the same databases afterwards
+gave SIGNOFF PASS at every level too, with the recorded figures compared. What is still weak is listed under "Open".
 
 ## Targets and results
 
@@ -62,7 +63,7 @@ flow, every `signoff` run and every own check (`runs/s3_release.rst`).
 | Skew across both levels | at most 100 ps | 85.4 ps at SS, 63.1 ps at FF, late against late (81.8 and 58.5 early) | S3, flat_timing.py | 83f85d5 |
 | Boundary bits, flat | hold and setup met | every partition pin met at SS and FF | S3, flat_timing.py | 83f85d5 |
 | Scan chains | every chain shifts | all 13 chains at the top (153 to 1,757 flops) and both chains of each partition shift on the routed netlists | S3, scan_shift.py | 83f85d5 |
-| DRC, LVS | `signoff` | DRC and LVS pass at every level (no marker beyond a stock block's); the kit has no antenna rules | S3 | 83f85d5 |
+| DRC, LVS | `signoff` | DRC and LVS pass at every level (no marker beyond a stock block's). The kit has no antenna rules and no LVS deck: `signoff`'s LVS traces the GDS's metal and vias to the cells' pins and extracts no device, and at the top it does not look inside the partitions. The flow's `make lvs` fails as installed and is not used | S3 | 83f85d5 |
 | Outline | frozen, 2:1 | 369.90 x 184.95 um (68,413 um2); engine 112.51 x 76.43, Jones unit 100.42 x 172.35 um | S3 | 83f85d5 |
 | Engine cells | about 22,000 | 23,967 | S3 synthesis | 83f85d5 |
 | Jones unit cells | about 20,000 | 33,050 | S3 synthesis | 83f85d5 |
@@ -170,4 +171,3 @@ the records:
 - The Jones unit is 65% above its planned 20,000 cells, and all levels 22%
   above 119,000; the engine netlist grew by 819 cells with the range-check
   change, for a cause not looked into.
-- `signoff run --release` was not run on the S3 databases.
