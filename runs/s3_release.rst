@@ -153,7 +153,7 @@ checkout on the S3 databases, each with its own ``--out`` (partitions with
 three threads each, then the top with eight). With ``--release`` the
 ``record`` check compares the run's figures with ``runs/signoff.csv``, which
 the S3 sign-off had just written, and passed (17 of 17 items at each
-partition).
+partition, 19 of 19 at the top).
 
 .. code-block:: text
 
