@@ -168,4 +168,4 @@ What this run does not show
   extracts no device, since the kit has no LVS deck, and at the top it does
   not look inside the partitions.
 
-- The six mutant survivors (two a level) stand as in ``b1_function.rst``.
+- The mutants that survive at each level stand listed as in ``b1_function.rst``.
