@@ -70,7 +70,19 @@ cts-$(1): place-$(1)
 	$$(call orfs,$(1)) cts
 
 route-$(1): cts-$(1)
+	$$(call orfs,$(1)) grt
+	$$(MAKE) -f $$(FLOW_DIR)/Makefile $$(call results,$(1))/5_2_route.odb
 	$$(call orfs,$(1)) route
+
+# Detailed routing writes 5_2_eco_0.odb, and the routed-database ECO
+# (eco.tcl) writes the database that it keeps as 5_2_route.odb, ahead
+# of fill. A failed ECO leaves no 5_2_route.odb.
+$$(call results,$(1))/5_2_route.odb: $$(call results,$(1))/5_1_grt.odb
+	rm -f $$@
+	$$(call orfs,$(1)) do-5_2_route
+	mv $$@ $$(call results,$(1))/5_2_eco_0.odb
+	$$(call orfs,$(1)) RUN_SCRIPT=$$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco run
+	test -s $$@
 
 final-$(1): route-$(1)
 	$$(call orfs,$(1)) finish

@@ -96,10 +96,14 @@ export SCAN_CHAINS ?= scan_in[0] scan_out[0] core_clk scan_in[1] scan_out[1] cor
 # ------------------------------------------------------------------
 
 # Repair on the routed database with extracted parasitics, after
-# detailed routing and before fill (eco.tcl)
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/eco.tcl
-# A round's repair lost up to 12 ps of setup to legalization and new
-# wires in run S1 (engine, +3.8 ps repaired, -8.4 ps routed)
-export ECO_ROUNDS            = 3
-export ECO_SETUP_MARGIN      = 10
-export ECO_HOLD_MARGIN       = 3
+# detailed routing and before fill: eco.tcl runs each round in a
+# session of its own and keeps the best database. Every round routes
+# the whole design again, which moves the figures by about as much as
+# two clean runs differ, so the repair aims above the bars.
+export ECO_ROUNDS       = 3
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN  = 8
+# Bars on the extracted wires, above the spread of the routed figures
+# between clean runs of one commit (specification, section 15.4)
+export ECO_SETUP_BAR    = 5
+export ECO_HOLD_BAR     = 3

@@ -3,18 +3,30 @@
 # Timing and electrical repair on the routed database
 # ------------------------------------------------------------------
 #
-# Runs after detailed routing (POST_DETAIL_ROUTE_TCL), before fill.
-# Each round extracts the routed wires, reads the extracted
-# parasitics for every corner, repairs slew, capacitance and fanout,
-# then setup and hold, legalizes only new and resized cells, drops the
-# wires of every net whose pins changed, and routes those nets again
-# incrementally. Rounds stop once setup is met and hold has its margin
-# on the extracted wires, or after ECO_ROUNDS. A report of every round goes
-# to REPORTS_DIR/5_2_eco.rpt.
+# Runs after detailed routing and before fill, on 5_2_eco_0.odb (the
+# routed database), and writes the database that it keeps as
+# 5_2_route.odb. Each round runs in a session of its own
+# (eco_round.tcl) on the best database so far, with that database's
+# extracted parasitics at every corner, and writes its own database.
+#
+# Order of the databases: fewer misses first (endpoints failing setup
+# or hold, pins over the slew or capacitance limit), then the larger
+# worst slack of setup and hold. A later round is kept only where it is
+# better by that order, so a round that loses slack is dropped.
+#
+# Rounds stop when the kept database meets the bars on the extracted
+# wires (ECO_SETUP_BAR, ECO_HOLD_BAR, no slew or capacitance miss),
+# when a round changes no cell, or after ECO_ROUNDS. The repair itself
+# aims higher (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN), since the routing
+# of a round moves the figures. The bars are set above the spread of
+# the routed figures between clean runs (specification, section 12).
+#
+# Report: REPORTS_DIR/5_2_eco.rpt, with each round's figures and the
+# worst setup and hold paths of the kept database.
 
 namespace eval eco {
-  variable block [ord::get_db_block]
-  variable report [open $::env(REPORTS_DIR)/5_2_eco.rpt w]
+  variable results $::env(RESULTS_DIR)
+  variable report  [open $::env(REPORTS_DIR)/5_2_eco.rpt w]
 }
 
 proc eco::say {text} {
@@ -24,161 +36,87 @@ proc eco::say {text} {
   flush $report
 }
 
-# Extracted parasitics for every corner (ASAP7 has one rule set).
-# Extraction drops the router's patches from the database, so it runs
-# in a session of its own on a copy.
-proc eco::extract {name} {
-  set base $::env(RESULTS_DIR)/$name
-  write_db $base.odb
-  set script [open $base.tcl w]
-  puts $script "read_db $base.odb"
-  puts $script "define_process_corner -ext_model_index 0 X"
-  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-  puts $script "write_spef $base.spef"
-  close $script
-  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
-  exec openroad -no_init -no_splash -threads $threads -exit $base.tcl >& $base.log
-  file delete $base.odb
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $base.spef
+proc eco::session {round input spef} {
+  variable results
+  set state_file $results/5_2_eco_$round.state
+  file delete -force $state_file
+  set ::env(ECO_ROUND) $round
+  set ::env(ECO_INPUT) $input
+  set ::env(ECO_SPEF)  $spef
+  set ::env(ECO_STATE) $state_file
+  set log $::env(LOG_DIR)/5_2_eco_$round.log
+  set start [clock seconds]
+  if {[catch {exec openroad -no_splash -threads $::env(NUM_CORES) -exit \
+                $::env(FLOW_DIR)/scripts/eco_round.tcl >& $log} message]} {
+    error "ECO round $round failed ($message), see $log"
   }
+  if {![file exists $state_file]} {
+    error "ECO round $round wrote no figures, see $log"
+  }
+  set file [open $state_file]
+  set state [string trim [read $file]]
+  close $file
+  set file [open $::env(REPORTS_DIR)/5_2_eco_$round.rpt]
+  say [string trimright [read $file]]
+  close $file
+  say [format "  (round %d took %.1f min)" $round [expr {([clock seconds] - $start) / 60.0}]]
+  return $state
 }
 
-proc eco::slack {kind} {
-  return [expr {[sta::worst_slack_cmd $kind] * 1e12}]
+proc eco::misses {state} {
+  return [expr {[dict get $state setup_fails] + [dict get $state hold_fails] \
+    + [dict get $state slew] + [dict get $state cap]}]
 }
 
-proc eco::figures {label} {
-  set setup [slack max]
-  set hold  [slack min]
-  set slew  [sta::max_slew_violation_count]
-  set cap   [sta::max_capacitance_violation_count]
-  say [format "%-28s setup %+8.1f ps  hold %+8.1f ps  tns %+10.1f ps  slew %d  cap %d" \
-    $label $setup $hold [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
-    $slew $cap]
-  return [list [format %.1f $setup] [format %.1f $hold] $slew $cap]
+proc eco::worst {state} {
+  return [expr {min([dict get $state setup], [dict get $state hold])}]
 }
 
-# Pins and placement of every net, to find the nets that changed
-proc eco::net_keys {} {
-  variable block
-  set keys {}
-  foreach net [$block getNets] {
-    set type [$net getSigType]
-    if {$type eq "POWER" || $type eq "GROUND"} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [list [$bterm getName]]
-    }
-    dict set keys [$net getName] [lsort $pins]
+# True where state a comes before state b in the stated order
+proc eco::better {a b} {
+  if {[misses $a] != [misses $b]} {
+    return [expr {[misses $a] < [misses $b]}]
   }
-  return $keys
+  return [expr {[worst $a] > [worst $b]}]
 }
 
-proc eco::round {number} {
-  variable block
-
-  # Cells as they stand; only new and resized ones move below
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
-  }
-  set before [net_keys]
-
-  global_route -start_incremental
-
-  # Slew, capacitance and fanout first, then setup without new
-  # buffers, then hold with the flow's margin
-  repair_design -verbose
-  repair_timing -setup -sequence sizeup,swap,vt_swap -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
-  set moved 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-      incr moved
-      continue
-    }
-    lassign [dict get $masters $name] master status
-    if {[[$inst getMaster] getName] ne $master} {
-      incr moved
-    } elseif {$status eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [lindex [dict get $masters $name] 1] eq "PLACED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  check_placement -verbose
-
-  # Nets whose pins changed lose their wires and are routed again
-  set after [net_keys]
-  set rerouted 0
-  dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-  say "Round $number: $moved new or resized cells, $rerouted nets routed again"
-
-  global_route -end_incremental
-  detailed_route {*}$::all_args
-  if {[check_antennas]} {
-    repair_antennas
-    detailed_route {*}$::all_args
-  }
+proc eco::met {state} {
+  return [expr {[dict get $state setup] >= $::env(ECO_SETUP_BAR) \
+    && [dict get $state hold] >= $::env(ECO_HOLD_BAR) \
+    && [dict get $state slew] == 0 && [dict get $state cap] == 0}]
 }
 
 proc eco::run {} {
-  # The routing stage sets no dont-use list of its own. Without it the
-  # top's repair put an HB1xp67 delay cell on a 106 um net (run S1).
-  set_dont_use $::env(DONT_USE_CELLS)
-
-  # Port budgets follow the built tree, as after the tree
-  set ::clock_tree_built 1
-  source $::env(LEVEL_SDC)
-  set_propagated_clock [all_clocks]
-  if {[info exists ::env(SCAN_EN_FREE)]} {
-    set_false_path -from [get_ports scan_en]
-  }
-
-  extract 5_2_eco_0
-  set state [figures "Routed, before the ECO"]
-  for {set number 1} {$number <= $::env(ECO_ROUNDS)} {incr number} {
-    lassign $state setup hold
-    if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && [sta::max_slew_violation_count] == 0 \
-          && [sta::max_capacitance_violation_count] == 0} {
-      say "Met on the extracted wires with the hold margin, no further round"
+  variable results
+  say [format "Repair margins: setup %s ps, hold %s ps. Bars: setup %s ps, hold %s ps. Rounds: at most %s." \
+    $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_BAR) \
+    $::env(ECO_HOLD_BAR) $::env(ECO_ROUNDS)]
+  set best [session 0 5_2_eco_0.odb ""]
+  for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+    if {[met $best]} {
+      say "Round [dict get $best round] meets the bars, no further round"
       break
     }
-    round $number
-    extract 5_2_eco_$number
-    set previous $state
-    set state [figures "After round $number"]
-
-    # A round that changed no figure leaves misses that repair can't
-    # mend (run S1: two slew pins at the top stayed through three rounds)
-    if {$state eq $previous} {
-      say "No figure changed in round $number, no further round"
+    set state [session $round [dict get $best odb] [dict get $best spef]]
+    if {[dict get $state changed] == 0} {
+      say "Round $round changed no cell, no further round"
       break
     }
+    if {[better $state $best]} {
+      set best $state
+    } else {
+      say "Round $round is not better than round [dict get $best round] and is dropped"
+    }
   }
-  report_checks -path_delay max -format full_clock_expanded -digits 1 >> $::env(REPORTS_DIR)/5_2_eco.rpt
-  report_checks -path_delay min -format full_clock_expanded -digits 1 >> $::env(REPORTS_DIR)/5_2_eco.rpt
+  set kept [dict get $best round]
+  say [format "Kept: round %d, setup %+.1f ps, hold %+.1f ps, %d misses%s" $kept \
+    [dict get $best setup] [dict get $best hold] [misses $best] \
+    [expr {[met $best] ? "" : ", below the bars"}]]
+  file copy -force $results/[dict get $best odb] $results/5_2_route.odb
+
+  set file [open $results/5_2_eco_$kept.paths]
+  say [read $file]
+  close $file
 }
 
 eco::run

@@ -69,16 +69,19 @@ foreach inst [$block getInsts] {
   set enable [$inst findITerm SE]
   set old_net [$enable getNet]
   if {$old_net ne "NULL"} {
-    lappend old_nets $old_net
+    lappend old_nets [$old_net getName]
     $enable disconnect
   }
   $enable connect $scan_enable
   incr gates
 }
 
-# Tie cells left without a load
+# Tie cells left without a load. The nets go by name: a list of
+# database handles sorts by memory address, which changes from run to
+# run, and the order of removal decides the ids of later objects.
 set removed 0
-foreach net [lsort -unique $old_nets] {
+foreach name [lsort -unique $old_nets] {
+  set net [$block findNet $name]
   if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
   foreach iterm [$net getITerms] {
     odb::dbInst_destroy [$iterm getInst]

@@ -248,8 +248,12 @@ proc scan_stitch::run {} {
   # placement put it for sixteen flops. In run S2 the top's reset
   # synchronizer was left 230 um from its tie cell, and its SI pin broke
   # the slew limit. Such a tie cell moves to its remaining loads.
+  # The nets go by name, not by database handle, whose order is that of
+  # memory addresses and changes from run to run.
+  set tie_names [lsort -unique [lmap net $ties {$net getName}]]
   set moved 0
-  foreach net [lsort -unique $ties] {
+  foreach name $tie_names {
+    set net [$block findNet $name]
     set tie   ""
     set loads {}
     foreach iterm [$net getITerms] {
@@ -274,7 +278,8 @@ proc scan_stitch::run {} {
 
   # Tie cells left without a load
   set removed 0
-  foreach net [lsort -unique $ties] {
+  foreach name $tie_names {
+    set net [$block findNet $name]
     if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
     foreach iterm [$net getITerms] {
       odb::dbInst_destroy [$iterm getInst]

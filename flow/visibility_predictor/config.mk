@@ -85,4 +85,6 @@ export MAX_ROUTING_LAYER = M7
 
 # Hold across a boundary read 5 ps worse in flat timing than at the top
 # against the partitions' views (run T2), so the top's ECO keeps 10 ps
+# as its repair target and 8 ps as its bar
 export ECO_HOLD_MARGIN = 10
+export ECO_HOLD_BAR    = 8
