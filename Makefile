@@ -220,6 +220,7 @@ ci:
 	$(MAKE) -j 3 mutants
 	$(FLOW) ci-place
 	$(FLOW) ci-selftest
+	$(FLOW) ci-repeat
 	$(MAKE) early-baseline_engine
 	$(FLOW) ci-views
 	signoff run signoff/jones_unit.toml \

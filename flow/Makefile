@@ -184,6 +184,20 @@ ci-selftest:
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --level $(CI_LEVEL) --selftest \
 		--odb $(CI_RESULTS)/3_3_place_gp.odb
 
+# The flow must repeat exactly: a second build of the CI level through
+# global placement, in a folder of its own, must match the first at
+# every stage result (scripts/compare_builds.py)
+REPEAT_DIR := $(PROJECT_ROOT)/build/repeat
+
+.PHONY: ci-repeat
+ci-repeat:
+	rm -rf $(REPEAT_DIR)
+	$(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/$(CI_LEVEL)/config.mk \
+		WORK_HOME=$(REPEAT_DIR)/flow/$(CI_LEVEL) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+		$(REPEAT_DIR)/flow/$(CI_LEVEL)/results/asap7/$(CI_LEVEL)/base/3_3_place_gp.odb
+	python3 $(PROJECT_ROOT)/scripts/compare_builds.py --level $(CI_LEVEL) $(BUILD_DIR)/.. $(REPEAT_DIR)
+	python3 $(PROJECT_ROOT)/scripts/compare_builds.py --selftest
+
 # Early views for the top's constraint check in CI: the engine from
 # global placement, the Jones unit from its floorplan
 .PHONY: ci-views

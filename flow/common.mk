@@ -66,7 +66,14 @@ export POST_PDN_TCL        = $(FLOW_DIR)/scripts/check_supplies.tcl
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/$(DESIGN_NAME)/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/repair_placed.tcl
 export PLACE_DENSITY        = 0.65
-export HOLD_SLACK_MARGIN    = 10
+
+# Margins of the repairs after the tree and after global routing, on
+# estimated wires. Routing took the Jones unit's setup down by 2.9 ps
+# and its hold by 4.6 ps from the tree's figures in run S3, so the
+# repairs aim above the ECO's bars by more than that, and a routed
+# database can meet the bars with no ECO round.
+export SETUP_SLACK_MARGIN   = 10
+export HOLD_SLACK_MARGIN    = 15
 export MIN_ROUTING_LAYER    = M2
 
 # A fanout bound for the flow's own repairs (set_rc.tcl)

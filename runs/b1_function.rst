@@ -132,3 +132,46 @@ The checks ``scripts/measure_latency.py --max-cycles 3`` and
 ``tests/faults/expected_beat_flip.patch`` makes the workload run fail.
 
 Not run: gate-level simulation, equivalence and crossings (no final netlist).
+
+Control survivor of runs S4 and M2
+----------------------------------
+
+Run S4 (``s4_rebuild.rst``) left a control survivor at the top that run S3
+did not show, ``rtl/load_unit.sv:154``: the core reset stuck at 0 as the
+condition of the block that clears ``table_write_valid`` and ``run_valid``,
+in the logic of ``u_load.run_valid``. Run M2 is ``signoff run
+signoff/visibility_predictor.toml --only mutants`` at ``8d8ddcd`` (the RTL of
+S3 and S4) on this project's build machine, with two partition flows running
+beside it. It left the same two survivors as S4 (29 of 30 caught, control
+19 of 20; 467 s):
+
+.. code-block:: text
+
+   survivor 25 (all): rtl/table_credit_tracker.sv:39: bit 0 of 'released[e] + ...' stuck at 1
+   survivor 110 (control): rtl/load_unit.sv:154: ... core_reset stuck at 0 as the condition
+       of 'if (core_reset) begin', in the logic of u_load.run_valid
+
+Why two runs of one commit drew differently: ``signoff`` draws its mutants
+from each expression's own text, so S3, S4 and M2 drew the same mutants. A
+drawn mutant that a proof shows to change no output is replaced by another,
+and a proof still undecided after about a minute leaves the mutant a
+survivor. Mutant 110's proof was decided within that time in S3 and not in
+S4 or M2, which ran on a slower machine and beside other jobs respectively.
+The verdict therefore depends on the machine's speed and load. This is
+inferred from the command's documented rule; the proof's time in each run
+was not recorded.
+
+Why no test catches mutant 110, by reasoning on the RTL (not proven by a
+tool): with the mutant, ``run_valid`` at the first edge of a reset takes
+``issue_run`` instead of 0, which is 1 only where a RUN beat is popped in
+that cycle. From the next edge on, the FIFO count is cleared and
+``issue_run`` is 0, so the mutant and the design agree. The Jones unit,
+whose own ``core_reset`` comes from the same synchronizer, registers the
+reset, clears ``run_start`` while its registered reset is high, and
+takes no run from that pulse. The pulse loads only ``run_count`` and
+``class_map``, which every accepted run loads again in the cycle that
+starts it. No output of the block can see the mutant, so no bench can
+catch it. ``scripts/mutant_equiv.py`` was not extended to it: at the
+load unit alone the mutant is visible at the ``run_valid`` port, and a
+proof would need the Jones unit as well, which is beyond the script's
+reach at 33,000 cells. The survivor stays listed.

@@ -8,7 +8,8 @@
 Each stage's results (databases, netlists, SDC, parasitics, in flow
 order) are compared by SHA-256. A netlist or SDC is compared after the
 build's own folder names are replaced by a fixed word, since Yosys writes
-the source path into each cell's src attribute. The first stage whose
+the source path into each cell's src attribute, and an SDC as a sorted set
+of lines, since OpenSTA writes its per-cell derates in memory order. The first stage whose
 results differ is printed, with the result files that differ.
 
     python3 scripts/compare_builds.py --level jones_unit BUILD_A BUILD_B
@@ -56,6 +57,11 @@ def digest(path, root):
         data = re.sub(rb"[^\s\"]*/rtl/", b"SOURCES/rtl/", data)
         # Date lines of SPEF and Verilog headers
         data = re.sub(rb'\*DATE "[^"]*"', b'*DATE ""', data)
+    if path.endswith(".sdc"):
+        # OpenSTA writes the derates of library cells in the order of
+        # their memory addresses; the commands are independent of each
+        # other, so an SDC is compared as a set of lines
+        data = b"\n".join(sorted(data.split(b"\n")))
     return hashlib.sha256(data).hexdigest()
 
 

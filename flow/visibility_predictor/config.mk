@@ -85,6 +85,8 @@ export MAX_ROUTING_LAYER = M7
 
 # Hold across a boundary read 5 ps worse in flat timing than at the top
 # against the partitions' views (run T2), so the top's ECO keeps 10 ps
-# as its repair target and 8 ps as its bar
+# as its repair target. Its bars lie above the spread of its routed
+# figures between runs S3 and S4 (9.8 ps setup, 8.9 ps hold).
 export ECO_HOLD_MARGIN = 10
-export ECO_HOLD_BAR    = 8
+export ECO_HOLD_BAR    = 9
+export ECO_SETUP_BAR   = 10

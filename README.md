@@ -20,7 +20,15 @@ the spine (broadcast stations and drain).
 
 ## Status
 
-The design is **signed off** at its targets. Release 2.0 is run S3, one
+**Release 2.0 did not rebuild to SIGNOFF PASS.** Run S4
+(`runs/s4_rebuild.rst`), `make signoff` in a fresh clone of release 2.0
+(`893fa69`) with `build/` empty, failed the Jones unit on slack (setup
+-0.8 ps, hold -0.2 ps) and the top on `levels`, which carries that verdict.
+The engine passed. The causes (a run-to-run difference in the scan scripts,
+an ECO that kept its last round, margins below the spread) are mended for
+release 2.0.1 below.
+
+Release 2.0 was signed off at its targets in run S3, one
 `make signoff` from a clean checkout of commit `83f85d5` with `build/` empty
 (`runs/s3_release.rst`). It gave **SIGNOFF PASS** at every level:
 
