@@ -678,8 +678,8 @@ the engines' latest (term multipliers). The Jones unit's own spread is that of i
 the latency table of each run (section 12.3).
 
 After the tree the SDC is read again, so that port budgets follow the built
-tree, and setup and then hold are repaired with 10 ps of hold margin at both
-corners.
+tree, and setup and then hold are repaired with 10 ps of setup margin and
+15 ps of hold margin at both corners (section 15.4).
 
 12.3 Partition latency
 ----------------------
@@ -1071,3 +1071,48 @@ run that made it. Flat timing of the release run S3 gave 496.9 ps of insertion
 delay and 85.4 ps of skew at SS (306.2 ps and 63.1 ps at FF), and met hold and
 setup on every boundary bit at SS and FF. Run T1, with one stock tree at the
 top, had given 589.6 ps and 177.4 ps.
+
+15.4 Run-to-run spread and the ECO's bars
+------------------------------------------
+
+Two clean runs of one commit must land on the same side of every limit. The
+flow's routed figures before the ECO (on extracted wires, setup at SS and
+hold at FF) moved between run S3 and its clean rebuild S4, on the same
+sources, as listed below.
+
+=====================  ==================  ==================  ==================
+Level                  S3                  S4                  Spread
+=====================  ==================  ==================  ==================
+``baseline_engine``    +5.2 / +5.6 ps      +9.7 / +3.0 ps      4.5 / 2.6 ps
+``jones_unit``         -1.0 / +1.5 ps      -3.5 / +1.2 ps      2.5 / 0.3 ps
+Top                    +15.7 / +3.4 ps     +5.9 / -5.5 ps      9.8 / 8.9 ps
+=====================  ==================  ==================  ==================
+
+The top's spread includes that of the partition views under it. Two causes
+were found and removed (run records S5 and D1):
+
+- The scan insertion and stitching scripts removed unused tie cells in the
+  order of their database handles, which sort by memory address. The order
+  decided the ids of later objects, and two clean runs of the Jones unit on
+  one machine differed from the floorplan on. The scripts now go by net
+  name, and two clean runs matched at every stage result through the clock
+  tree.
+- Every ECO round routes the whole design again, since the detailed router
+  has no mode that keeps the wires of unchanged nets. A round thus moves
+  every figure by about the spread above, and the ECO kept its last round.
+  It now keeps the best database by a stated order.
+
+The bars below are the figures that the routed-database ECO must reach on
+extracted wires before it stops; each lies above the spread of its level.
+The repair of each round aims higher (the margins), and the repairs after
+the tree and after global routing aim at 10 ps of setup and 15 ps of hold
+on estimated wires, above the 2.9 ps and 4.6 ps that routing took from the
+Jones unit in S3.
+
+=====================  ===========  ==========  ==============  =============
+Level                  Setup bar    Hold bar    Setup margin    Hold margin
+=====================  ===========  ==========  ==============  =============
+Partitions             5 ps         3 ps        10 ps           8 ps
+Top                    10 ps        9 ps        10 ps           10 ps
+=====================  ===========  ==========  ==============  =============
+

@@ -123,8 +123,10 @@ The test command is `make ci` (called by `.ci/run`). It checks the generated
 cases against their generator, lints the RTL, runs the bench, coverage and
 mutants at each level, measures the fixed latencies and the reset state, takes
 the baseline engine through global placement with its constraint, supply and
-floorplan checks (each seen to fail on a planted fault by `ci-selftest`), and
-runs `signoff --early` on every level.
+floorplan checks (each seen to fail on a planted fault by `ci-selftest`),
+builds the engine a second time through global placement and compares every
+stage result with the first (`scripts/compare_builds.py`, whose self-test
+plants a changed byte), and runs `signoff --early` on every level.
 
 | Command | Result |
 |---|---|
@@ -139,6 +141,7 @@ runs `signoff --early` on every level.
 | `make latency-table` | regenerates `doc/latency_table.rst` |
 | `make budgets` | regenerates `doc/budgets.rst` from the constraints |
 | `make handoff` | views of every routed level in `build/handoff/`, the pin check of the top's LEF, both generated tables and `build/handoff/MANIFEST.txt` (run label `RUN`, default `local`) |
+| `python3 scripts/compare_builds.py --level LEVEL A B` | the first stage result at which two builds of a level differ |
 | `make -f flow/Makefile STAGE-LEVEL` | one level up to a stage (synth, floorplan, place, cts, route, final, views) |
 
 `make signoff` took 2 h 59 min on 15 cores in run S3. `build/` holds every
