@@ -44,6 +44,12 @@ E3   baseline_engine       signoff  +5.6      0         +6.0    0         0    2
 S3   baseline_engine       signoff  +5.2      0         +5.9    0         0    23,967  4,422
 S3   jones_unit            signoff  +2.7      0         +3.9    0         0    33,050  8,965
 S3   visibility_predictor  signoff  +18.6     0         +10.0   0         0    15,942  n/a
+S4   baseline_engine       signoff  +9.7      0         +5.5    0         0    23,967  4,422
+S4   jones_unit            signoff  -0.8      n/a       -0.2    0         0    33,050  8,965
+S4   visibility_predictor  signoff  +23.7     0         +9.6    0         0    15,942  n/a
+S5   baseline_engine       signoff  +13.3     0         +8.5    0         0    23,967  4,422
+S5   jones_unit            signoff  +13.1     0         +3.2    0         0    33,050  8,965
+S5   visibility_predictor  routed   +23.7     0         +10.1   0         n/a  15,942  n/a
 ===  ====================  =======  ========  ========  ======  ========  ===  ======  ==========
 
 Cells and area are those of synthesis (``synth_stat.txt``), macros included in
@@ -63,6 +69,11 @@ the area. The records:
 - ``s3_release.rst``: release run S3, ``make signoff`` from a clean checkout of ``83f85d5``: SIGNOFF PASS at all three levels, every own check passed.
 - ``s3_signoff_top.txt``: the summary lines of the top's sign-off in S3.
 - ``s3_handoff_manifest.txt``: views handed off from S3, with their sums.
+- ``s4_rebuild.rst``: S4, the clean rebuild of release 2.0 (``893fa69``): Jones unit failed on slack, the top on ``levels``.
+- ``d1_repeat.rst``: D1, two clean runs of the Jones unit compared stage by stage; the tie-cell order found and removed.
+- ``s5_release.rst``: release run S5 (release 2.0.1), ``make signoff`` from a clean checkout of ``c9a4815``.
+- ``s5_signoff_top.txt``: the summary lines of the top's sign-off in S5.
+- ``s5_handoff_manifest.txt``: views handed off from S5, with their sums.
 
 The pictures in ``pictures/`` are drawn by ``scripts/layout_picture.py``
 (cells coloured by unit, clock buffers red, macros and partitions in grey):
