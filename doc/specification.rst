@@ -1067,9 +1067,9 @@ Static IR drop                                     1% per partition, 2% top    `
 =================================================  ==========================  ===================================
 
 The figures of the routed design are kept with the run records, each with the
-run that made it. Flat timing of the release run S3 gave 496.9 ps of insertion
-delay and 85.4 ps of skew at SS (306.2 ps and 63.1 ps at FF), and met hold and
-setup on every boundary bit at SS and FF. Run T1, with one stock tree at the
+run that made it. Flat timing of the release run S5 gave 496.9 ps of insertion
+delay and 86.8 ps of skew at SS (306.1 ps and 63.9 ps at FF), and met hold and
+setup on every boundary bit at SS and FF (S3: 85.4 and 63.1 ps of skew). Run T1, with one stock tree at the
 top, had given 589.6 ps and 177.4 ps.
 
 15.4 Run-to-run spread and the ECO's bars
@@ -1116,3 +1116,8 @@ Partitions             5 ps         3 ps        10 ps           8 ps
 Top                    10 ps        9 ps        10 ps           10 ps
 =====================  ===========  ==========  ==============  =============
 
+In the release run S5, with these margins, the routed figures before the ECO
+were +13.3 / +7.4 ps in the engine and +13.1 / +3.1 ps in the Jones unit,
+which met the bars with no round, and +23.7 / -3.2 ps at the top, which
+took two rounds to +23.7 / +10.1 ps. A second clean run of the release
+commit was not made (runs S5 and D1).

@@ -49,7 +49,7 @@ S4   jones_unit            signoff  -0.8      n/a       -0.2    0         0    3
 S4   visibility_predictor  signoff  +23.7     0         +9.6    0         0    15,942  n/a
 S5   baseline_engine       signoff  +13.3     0         +8.5    0         0    23,967  4,422
 S5   jones_unit            signoff  +13.1     0         +3.2    0         0    33,050  8,965
-S5   visibility_predictor  routed   +23.7     0         +10.1   0         n/a  15,942  n/a
+S5   visibility_predictor  signoff  +28.6     0         +9.3    0         0    15,942  n/a
 ===  ====================  =======  ========  ========  ======  ========  ===  ======  ==========
 
 Cells and area are those of synthesis (``synth_stat.txt``), macros included in

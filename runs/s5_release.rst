@@ -24,7 +24,7 @@ The clone stood where no locked files lie beside it, so ``signoff``'s lock
 check was not applicable in S5 (as in S4); it was run in the project
 checkout instead (below).
 
-It started at 03:09:54. At the time of this record (07:40) the top's sign-off was still running; the partitions' figures below are final, the top's column holds the flow's own figures where the sign-off's are not yet in. Two
+It started at 03:09:54 and ended at 08:42:17 (5 h 32 min), exit status 0. Two
 other jobs shared the cores for parts of the run: the last detailed route
 and ECO round of run D1 until 03:43, and a pre-check of ``.ci/run`` in a
 fresh clone at the lowest priority from 04:36 to 05:20. The partitions'
@@ -39,7 +39,7 @@ Verdicts
 
    SIGNOFF PASS baseline_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS jones_unit: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-   visibility_predictor: sign-off running (LVS, IR, power, clocks, SDC, mutants passed so far)
+   SIGNOFF PASS visibility_predictor: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 Figures
 -------
@@ -47,21 +47,21 @@ Figures
 =======================  ===============  ===============  ====================
 Figure                   baseline_engine  jones_unit       visibility_predictor
 =======================  ===============  ===============  ====================
-Setup at SS              +13.3 ps         +13.1 ps         running
-Hold at FF               +8.5 ps          +3.2 ps          running
-Port-register skew, SS   32.6 ps          32.6 ps          running
-Clock-pin slew, TT       27.3 ps          28.5 ps          running
-IR drop                  0.48%            0.48%            running
-Power (workload)         54.1 mW          38.0 mW          running
-DRC, LVS                 pass, pass       pass, pass       running
-Cells after synthesis    23,962           33,045           running
-Placed cells             28,578           38,228           running
-Utilization              62.4%            59.3%            running
-Coverage, lines/branch   99.3% / 99.2%    99.3% / 99.3%    running
-Mutants, all / control   29 of 30, 18/20  29 of 30, 19/20  running
+Setup at SS              +13.3 ps         +13.1 ps         +28.6 ps
+Hold at FF               +8.5 ps          +3.2 ps          +9.3 ps
+Port-register skew, SS   32.6 ps          32.6 ps          18.3 ps
+Clock-pin slew, TT       27.3 ps          28.5 ps          39.7 ps
+IR drop                  0.48%            0.48%            1.81%
+Power (workload)         54.1 mW          38.0 mW          264.5 mW
+DRC, LVS                 pass, pass       pass, pass       pass, pass
+Cells after synthesis    23,962           33,045           15,937
+Placed cells             28,578           38,228           19,133
+Utilization              62.4%            59.3%            82.6%
+Coverage, lines/branch   99.3% / 99.2%    99.3% / 99.3%    99.6% / 99.0%
+Mutants, all / control   29 of 30, 18/20  29 of 30, 19/20  29 of 30, 19/20
 =======================  ===============  ===============  ====================
 
-Run S3 had setup +5.2, +2.7 and +18.6 ps and hold +5.9, +3.9 and +10.0 ps;
+The top's sign-off ran 55 minutes, DRC the longest (54 min). Run S3 had setup +5.2, +2.7 and +18.6 ps and hold +5.9, +3.9 and +10.0 ps;
 run S4 failed the Jones unit at -0.8 and -0.2 ps.
 
 Flow figures
@@ -97,7 +97,43 @@ The hold margin after the tree (15 ps) now keeps those pins clear of it.
 Own checks on the same databases
 --------------------------------
 
-Not yet run at the time of this record (they follow the top's sign-off).
+All ran in the same command, on the S5 databases, and passed.
+
+=====================================  ==============================================
+Check                                  Result
+=====================================  ==============================================
+``scan_shift.py``                      2 chains in the engine (1,392 flops each), 2
+                                       in the Jones unit (1,756 and 1,757), 13 at the
+                                       top (153 to 1,757), PASS
+``reset_xcheck.py --netlist``          414 core_clk and 72 ring_clk cycles, PASS
+``flat_timing.py``                     PASS: insertion 496.9 ps at SS, 306.1 ps at
+                                       FF; late skew 86.8 and 63.9 ps; early skew
+                                       83.4 and 59.4 ps; every partition pin met in
+                                       setup and hold at both corners
+``flat_timing.py --selftest``          PASS: 1,190 ps planted on the Jones unit's
+                                       clock wire fails the check
+``cell_mix.py``                        hold buffers 7.9%, 7.1%, 6.6% of cell area;
+                                       SLVT 16.5%, 16.0%, 18.3% of cells (engine,
+                                       Jones, top); PASS
+=====================================  ==============================================
+
+The hold-buffer shares rose from S3's 6.4%, 5.3% and 3.2% with the 15 ps
+hold margin after the tree. Flat timing at SS, latency of each level's
+sinks from the ``core_clk`` port:
+
+.. code-block:: text
+
+    Level          Flops  Macros   Early min    Late max
+    top             3329       0    388.4 ps    487.3 ps
+    u_jones         3513       5    352.7 ps    461.1 ps
+    u_engine0       2784       5    363.8 ps    488.9 ps
+    u_engine1       2784       5    370.6 ps    496.9 ps
+    u_engine2       2784       5    367.5 ps    493.3 ps
+    u_engine3       2784       5    361.7 ps    486.9 ps
+
+The skew margin to the 100 ps limit is 13.2 ps at SS (14.6 ps in S3, 9.1 ps
+in S4). ``s5_signoff_top.txt`` holds the summary lines of the top's
+sign-off.
 
 Hand-off
 --------

@@ -11,79 +11,72 @@ gating. The specification is `doc/specification.rst`, the ports and registers
 are in `doc/interface.rst`, and `doc/integration.rst` gives the rules for the
 surrounding system.
 
-![Top level after routing (run S3)](runs/pictures/visibility_predictor_routed.png)
+![Top level after routing (run S5)](runs/pictures/visibility_predictor_routed.png)
 
-The picture shows the release run S3: the Jones unit on the west, four engines
+The picture shows the release run S5: the Jones unit on the west, four engines
 in two rows around the spine, and the top's own cells in the west strip (load
 unit), the channel east of the Jones unit (ring node), the south strip and
 the spine (broadcast stations and drain).
 
 ## Status
 
-**Release 2.0 did not rebuild to SIGNOFF PASS.** Run S4
-(`runs/s4_rebuild.rst`), `make signoff` in a fresh clone of release 2.0
-(`893fa69`) with `build/` empty, failed the Jones unit on slack (setup
--0.8 ps, hold -0.2 ps) and the top on `levels`, which carries that verdict.
-The engine passed. The causes (a run-to-run difference in the scan scripts,
-an ECO that kept its last round, margins below the spread) are mended for
-release 2.0.1 below.
-
-Release 2.0.1 is run S5 (`runs/s5_release.rst`), `make signoff` in a fresh
-clone of `c9a4815`. In it the engine gave SIGNOFF PASS (setup +13.3 ps,
-hold +8.5 ps) and the Jones unit SIGNOFF PASS (setup +13.1 ps, hold
-+3.2 ps), both with no ECO round; the top's flow ended at +23.7 ps setup and
-+10.1 ps hold on extracted wires after two ECO rounds, and its sign-off was
-still running when this was written.
-
-Release 2.0 was signed off at its targets in run S3, one
-`make signoff` from a clean checkout of commit `83f85d5` with `build/` empty
-(`runs/s3_release.rst`). It gave **SIGNOFF PASS** at every level:
+The design is **signed off** at its targets in release 2.0.1, run S5
+(`runs/s5_release.rst`): one `make signoff` from a clean checkout of commit
+`c9a4815` with `build/` empty gave **SIGNOFF PASS** at every level:
 
 ```
-SIGNOFF PASS jones_unit: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS baseline_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS visibility_predictor: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+SIGNOFF PASS baseline_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS jones_unit: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS visibility_predictor: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 ```
 
-The project's own checks (scan shift at every level, the four-state reset
-check on the routed netlists, flat timing and its self-test, the cell mix)
-all passed on the same databases in the same command. `signoff/pending` is
-empty. `signoff run --release` on the same databases afterwards
-gave SIGNOFF PASS at every level too, with the recorded figures compared. What is still weak is listed under "Open".
+The lock check was not applicable in that clone, which had no locked files
+beside it; in the project checkout it passed at every level. The project's
+own checks (scan shift at every level, the four-state reset check on the
+routed netlists, flat timing and its self-test, the cell mix) ran on the
+same databases in the same command (results in the record). `make handoff
+RUN=S5` followed in the same clone. `signoff/pending` is empty.
+
+Release 2.0 (run S3, `83f85d5`) did not rebuild to SIGNOFF PASS: run S4
+(`runs/s4_rebuild.rst`), `make signoff` in a fresh clone of `893fa69`,
+failed the Jones unit on slack (setup -0.8 ps, hold -0.2 ps) and the top on
+`levels`. The causes (a run-to-run difference in the scan scripts, an ECO
+that kept its last round, margins below the spread) are mended in 2.0.1.
+What is still weak is listed under "Open".
 
 ## Targets and results
 
 Each figure names the run (records in `runs/`) and the commit of the sources
-that produced it. Run S3 is the release run at `83f85d5`, for every level's
-flow, every `signoff` run and every own check (`runs/s3_release.rst`).
+that produced it. Run S5 is the release run at `c9a4815`, for every level's
+flow, every `signoff` run and every own check (`runs/s5_release.rst`).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Source cycles (term interval 3) | at most 496, at most 124 x interval | 372 (planned 372) | S3, bench test=workload | 83f85d5 |
+| Source cycles (term interval 3) | at most 496, at most 124 x interval | 372 (planned 372) | S5, bench test=workload | c9a4815 |
 | Broadcast latency | at most 5 cycles, equal in all engines | 4 in each engine | B1, measure_latency.py | 1b8c23d |
 | Drain latency | at most 5 cycles | 3 (beat 0), 4 (beat 1) | B1, measure_latency.py | 1b8c23d |
-| Coverage | 90% of lines and branches | top 99.6% lines, 99.0% branches; engine 99.3%, 99.2%; Jones 99.3%, 99.3% | S3 | 83f85d5 |
-| Mutants caught | 85% overall, 70% control | top 29/30, 20/20; engine 29/30, 18/20; Jones 29/30, 19/20 | S3 | 83f85d5 |
-| Gate-level bench | every run passes | every run passes at every level from three random starts and from all ones | S3 | 83f85d5 |
-| Reset state of control outputs | none unknown | none unknown on the routed netlists of every level (414 core_clk, 72 ring_clk cycles) | S3, reset_xcheck.py | 83f85d5 |
-| Setup at SS, sign-off | 0 ps | engine +5.2, Jones +2.7, top +18.6 ps | S3 | 83f85d5 |
-| Hold at FF, sign-off | 0 ps | engine +5.9, Jones +3.9, top +10.0 ps | S3 | 83f85d5 |
-| Port-register skew | 44.4 ps | engine 34.3, Jones 32.1, top 12.7 ps | S3 | 83f85d5 |
-| Clock-pin slew at TT | 60 ps | engine 26.6, Jones 26.1, top 47.9 ps | S3 | 83f85d5 |
-| Data slew | 320 ps | no pin over at any level; top worst 277.1 ps at SS | S3 | 83f85d5 |
-| Static IR drop | 1% per partition, 2% top | engine 0.48%, Jones 0.48%, top 1.81% VDD, 1.54% VSS at 263.9 mW | S3 | 83f85d5 |
-| Hold buffers | under 10% of cell area | engine 6.4%, Jones 5.3%, top 3.2% | S3, cell_mix.py | 83f85d5 |
-| SLVT cells | at most 25% | engine 16.5%, Jones 16.4%, top 19.7% | S3, cell_mix.py | 83f85d5 |
-| Insertion delay, flat | at most 595 ps | 496.9 ps at SS, 306.2 ps at FF | S3, flat_timing.py | 83f85d5 |
-| Skew across both levels | at most 100 ps | 85.4 ps at SS, 63.1 ps at FF, late against late (81.8 and 58.5 early) | S3, flat_timing.py | 83f85d5 |
-| Boundary bits, flat | hold and setup met | every partition pin met at SS and FF | S3, flat_timing.py | 83f85d5 |
-| Scan chains | every chain shifts | all 13 chains at the top (153 to 1,757 flops) and both chains of each partition shift on the routed netlists | S3, scan_shift.py | 83f85d5 |
-| DRC, LVS | `signoff` | DRC and LVS pass at every level (no marker beyond a stock block's). The kit has no antenna rules and no LVS deck: `signoff`'s LVS traces the GDS's metal and vias to the cells' pins and extracts no device, and at the top it does not look inside the partitions. The flow's `make lvs` fails as installed and is not used | S3 | 83f85d5 |
-| Outline | frozen, 2:1 | 369.90 x 184.95 um (68,413 um2); engine 112.51 x 76.43, Jones unit 100.42 x 172.35 um | S3 | 83f85d5 |
-| Engine cells | about 22,000 | 23,967 | S3 synthesis | 83f85d5 |
-| Jones unit cells | about 20,000 | 33,050 | S3 synthesis | 83f85d5 |
-| Top cells (own) | about 11,000 | 15,942 | S3 synthesis | 83f85d5 |
-| All levels | about 119,000 | 144,860 (4 engines) | S3 synthesis | 83f85d5 |
+| Coverage | 90% of lines and branches | top 99.6% lines, 99.0% branches; engine 99.3%, 99.2%; Jones 99.3%, 99.3% | S5 | c9a4815 |
+| Mutants caught | 85% overall, 70% control | top 29/30, 19/20; engine 29/30, 18/20; Jones 29/30, 19/20 | S5 | c9a4815 |
+| Gate-level bench | every run passes | every run passes at every level from three random starts and from all ones | S5 | c9a4815 |
+| Reset state of control outputs | none unknown | none unknown on the routed netlists of every level (414 core_clk, 72 ring_clk cycles) | S5, reset_xcheck.py | c9a4815 |
+| Setup at SS, sign-off | 0 ps | engine +13.3, Jones +13.1, top +28.6 ps | S5 | c9a4815 |
+| Hold at FF, sign-off | 0 ps | engine +8.5, Jones +3.2, top +9.3 ps | S5 | c9a4815 |
+| Port-register skew | 44.4 ps | engine 32.6, Jones 32.6, top 18.3 ps | S5 | c9a4815 |
+| Clock-pin slew at TT | 60 ps | engine 27.3, Jones 28.5, top 39.7 ps | S5 | c9a4815 |
+| Data slew | 320 ps | no pin over at any level (`signoff` electrical) | S5 | c9a4815 |
+| Static IR drop | 1% per partition, 2% top | engine 0.48%, Jones 0.48%, top 1.81% at 264.5 mW | S5 | c9a4815 |
+| Hold buffers | under 10% of cell area | engine 7.9%, Jones 7.1%, top 6.6% (S3: 6.4, 5.3, 3.2%: the 15 ps hold margin) | S5, cell_mix.py | c9a4815 |
+| SLVT cells | at most 25% | engine 16.5%, Jones 16.0%, top 18.3% | S5, cell_mix.py | c9a4815 |
+| Insertion delay, flat | at most 595 ps | 496.9 ps at SS, 306.1 ps at FF | S5, flat_timing.py | c9a4815 |
+| Skew across both levels | at most 100 ps | 86.8 ps at SS, 63.9 ps at FF, late against late (83.4 and 59.4 early) | S5, flat_timing.py | c9a4815 |
+| Boundary bits, flat | hold and setup met | every partition pin met at SS and FF | S5, flat_timing.py | c9a4815 |
+| Scan chains | every chain shifts | all 13 chains at the top (153 to 1,757 flops) and both chains of each partition shift on the routed netlists | S5, scan_shift.py | c9a4815 |
+| DRC, LVS | `signoff` | DRC and LVS pass at every level (no marker beyond a stock block's). The kit has no antenna rules and no LVS deck: `signoff`'s LVS traces the GDS's metal and vias to the cells' pins and extracts no device, and at the top it does not look inside the partitions. The flow's `make lvs` fails as installed and is not used | S5 | c9a4815 |
+| Outline | frozen, 2:1 | 369.90 x 184.95 um (68,413 um2); engine 112.51 x 76.43, Jones unit 100.42 x 172.35 um | S5 | c9a4815 |
+| Engine cells | about 22,000 | 23,962 | S5 synthesis | c9a4815 |
+| Jones unit cells | about 20,000 | 33,045 | S5 synthesis | c9a4815 |
+| Top cells (own) | about 11,000 | 15,937 | S5 synthesis | c9a4815 |
+| All levels | about 119,000 | 144,830 (4 engines) | S5 synthesis | c9a4815 |
 
 The partition latency table is in `doc/latency_table.rst`, generated by
 `make latency-table` in run S5, and section 12.3 of the specification
@@ -93,9 +86,8 @@ includes it. The port budgets are in `doc/budgets.rst`, generated by
 ## Release 2.0.1
 
 Release 2.0.1 is run S5 (`runs/s5_release.rst`): `make signoff` in a fresh
-clone of `c9a4815` with `build/` empty, on 15 cores, then `make handoff RUN=S5`
-in the same clone. Both partitions gave SIGNOFF PASS in it; the top's
-sign-off and the own checks were still running when this was written. It changes the flow of
+clone of `c9a4815` with `build/` empty, 5 h 32 min on 15 cores, exit status
+0, then `make handoff RUN=S5` in the same clone. It changes the flow of
 release 2.0 where its clean rebuild S4 failed (`runs/s4_rebuild.rst`):
 
 - the scan scripts remove unused tie cells by net name, so that two clean
@@ -166,7 +158,7 @@ plants a changed byte), and runs `signoff --early` on every level.
 | `python3 scripts/compare_builds.py --level LEVEL A B` | the first stage result at which two builds of a level differ |
 | `make -f flow/Makefile STAGE-LEVEL` | one level up to a stage (synth, floorplan, place, cts, route, final, views) |
 
-`make signoff` took 2 h 59 min on 15 cores in run S3. `build/` holds every
+`make signoff` took 5 h 32 min on 15 cores in run S5, with other jobs beside it for part of the time, and two ECO rounds at the top (2 h 59 min in S3). `build/` holds every
 result and is never committed. The project's own checks each have a self-test
 that must fail on a planted fault (`--selftest`).
 
