@@ -266,8 +266,10 @@ them, and a case that no run contains yet is marked as not yet tested.
      - In the trial 330 hold buffers went in while the worst hold slack
        stayed at -17.1 ps, which costs area against the 10% hold-buffer limit.
      - low
-     - The routed database is repaired again on extracted wires at a 3 ps
-       margin (``flow/scripts/eco.tcl``), and the hold-buffer share is
+     - The routed database is repaired again on extracted wires, each round
+       aiming at 10 ps of hold margin at the top and keeping the best
+       database (``flow/scripts/eco.tcl``), and the hold-buffer share is
        checked.
      - ``scripts/cell_mix.py`` on the final databases: hold buffers 3.5% of
-       the top's cell area (run S1), 3.2% (run S3)
+       the top's cell area (run S1), 3.2% (run S3), 6.6% (run S5, with
+       15 ps of hold margin after the tree)
