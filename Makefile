@@ -47,6 +47,12 @@ mutants: $(addprefix mutants-,$(LEVELS))
 latency:
 	python3 scripts/measure_latency.py
 
+# The top's own cells by unit, before and after clock gating
+.PHONY: top-units
+top-units:
+	python3 scripts/top_units.py --run U1 --out doc/top_units.rst \
+		--flat-stat $(BUILD)/flow/visibility_predictor/reports/asap7/visibility_predictor/base/synth_stat.txt
+
 xcheck:
 	python3 scripts/reset_xcheck.py
 
@@ -54,6 +60,13 @@ xcheck:
 mutant-equiv:
 	python3 scripts/mutant_equiv.py
 	python3 scripts/mutant_equiv.py --selftest
+
+# Formal equivalence of the top level against the release, and of its
+# clock gates, one solver at a time
+.PHONY: top-equiv
+top-equiv:
+	python3 scripts/top_equiv.py
+	python3 scripts/top_equiv.py --selftest
 
 # Gate-level checks of the routed netlists, or of another stage
 NETLIST_STAGE ?= 6_final
@@ -119,7 +132,8 @@ signoff-%:
 # level, then the project's own checks. The partitions' sign-off runs
 # beside the top's flow, four threads each. Every check runs, and the
 # target fails if any of them failed.
-OWN_CHECKS := $(addprefix scan-shift-,$(LEVELS)) xcheck-netlist flat-timing flat-timing-selftest cell-mix
+OWN_CHECKS := $(addprefix scan-shift-,$(LEVELS)) xcheck-netlist flat-timing flat-timing-selftest cell-mix \
+	clock-groups
 
 .PHONY: top-route
 top-route:
@@ -186,6 +200,27 @@ clock-picture-%:
 		|| { tail -n 3 $(BUILD)/clock/$*.log; exit 1; }
 	python3 scripts/clock_picture.py --input $(BUILD)/clock/$*_sinks.txt --png runs/pictures/$*_clock.png
 
+top_sinks = LEVEL=visibility_predictor RESULTS=$(call routed,visibility_predictor) \
+	SDC=constraints/visibility_predictor.func.sdc OUTPUT=$(BUILD)/clock/top_sinks_$(1).txt \
+	LIBERTY="$$($(call orfs_variable,visibility_predictor,$(1)_LIB_FILES))" \
+	openroad -no_splash -threads 2 -exit scripts/sink_latency.tcl > $(BUILD)/clock/top_sinks_$(1).log 2>&1 \
+		|| { tail -n 3 $(BUILD)/clock/top_sinks_$(1).log; exit 1; }
+
+# Clock gates of the top with their regions, and the late latency of
+# its registers by region and by gated or free group at SS and FF
+.PHONY: clock-groups
+clock-groups:
+	mkdir -p $(BUILD)/clock
+	rm -f $(BUILD)/clock/gates.txt $(BUILD)/clock/top_sinks_*.txt $(BUILD)/clock/clock_groups.txt
+	DATABASE=$(call routed,visibility_predictor)/6_final.odb OUTPUT=$(BUILD)/clock/gates.txt \
+	openroad -no_splash -exit scripts/clock_gates.tcl > $(BUILD)/clock/gates.log 2>&1 \
+		|| { tail -n 3 $(BUILD)/clock/gates.log; exit 1; }
+	$(call top_sinks,SLOW)
+	$(call top_sinks,FAST)
+	python3 scripts/clock_groups.py --gates $(BUILD)/clock/gates.txt \
+		--sinks SS=$(BUILD)/clock/top_sinks_SLOW.txt --sinks FF=$(BUILD)/clock/top_sinks_FAST.txt \
+		> $(BUILD)/clock/clock_groups.txt; status=$$?; cat $(BUILD)/clock/clock_groups.txt; exit $$status
+
 # ------------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------------
@@ -221,6 +256,7 @@ ci:
 	$(FLOW) ci-place
 	$(FLOW) ci-selftest
 	$(FLOW) ci-repeat
+	python3 scripts/fixed_dates.py --selftest
 	$(MAKE) early-baseline_engine
 	$(FLOW) ci-views
 	signoff run signoff/jones_unit.toml \

@@ -505,15 +505,24 @@ Visibility Predictor Interface, section 6.
 11 Scan and clock gating
 ========================
 
-In the partitions, Yosys infers ``ICGx1_ASAP7_75t_R`` clock gates from
+At every level, Yosys infers ``ICGx1_ASAP7_75t_R`` clock gates from
 enables at synthesis. It gates only registers without a synchronous reset, so
 the datapath registers carry no reset and take the gates while control
-registers stay ungated. Yosys ties each gate's SE pin low. The scan script
-reconnects every SE pin to ``scan_en``, so every gate is open during shift. The
-top has no clock gates, because the tree builder hangs every gate on the
-partitions' macro tree and builds a separate tree below it, which put the top's
-flops 370 ps after the partition pins. Its enabled registers keep their
-feedback multiplexers.
+registers stay ungated. An enable that drives fewer than four register bits
+keeps its feedback multiplexer. Yosys ties each gate's SE pin low. The scan
+script reconnects every SE pin to ``scan_en``, so every gate is open during
+shift.
+
+The top has 32 gates after synthesis, one for each enable: a load-unit
+FIFO entry, an output FIFO entry, a drain capture register, the word and tag
+registers of each broadcast station, and the ring node's word registers.
+Station 1 gives each station-2 copy a kept copy of its valid, so that each
+copy's gate and registers stay in that copy's region. A gate whose registers
+fall in more than one clock region (section 12.1) is cloned before the tree,
+one copy for each region, and each copy stands at the centroid of its
+registers. The cells of each unit before and after gating are listed below.
+
+.. include:: top_units.rst
 
 Scan flops are swapped in on the netlist at floorplan. After placement the
 flops of each clock are ordered in a serpentine over bands of five rows and
@@ -591,12 +600,16 @@ left as built, because its latest branch captures the engine's worst setup path.
 12.1 Top-level distribution
 ---------------------------
 
-The top has no clock gates. Its own ``core_clk`` flops are split by region
-before the tree is built, and each region's clock pins are moved onto the net
-of a tap buffer (``BUFx12_ASAP7_75t_L``) placed at their centroid. The regions
-follow the floorplan of section 13.3 and are listed below. The tree builder
-then builds a local tree under each tap, and the ring clock's tree, and nothing
-above them (``flow/visibility_predictor/clock_taps.tcl``).
+The top's own ``core_clk`` sinks are split by region before the tree is
+built. A free register counts by its own place and a clock gate by its
+registers. Each region gets a tap buffer (``BUFx12_ASAP7_75t_L``) at the
+centroid of its registers, its gates' clock pins are moved onto the tap's
+net, and its free registers onto the net of a ``BUFx4_ASAP7_75t_L`` below
+the tap, so that they form one branch. The regions follow the floorplan of
+section 13.3 and are listed below. The tree builder then builds a local tree
+under each tap, each gate and each free buffer, and the ring clock's tree and
+its gates' trees, and nothing above them
+(``flow/visibility_predictor/clock_taps.tcl``).
 
 ============  =============================================  ==================
 Tap           Region                                         Main contents
@@ -610,6 +623,15 @@ spine_east    Spine over the east engine column              Drain, output FIFO
 east          East end                                       Output register
 ============  =============================================  ==================
 
+A gate and its subtree put the gated registers 60 to 120 ps after the free
+registers of the same tap at SS. The branches below each tap are therefore
+balanced before the trunk is built, as in the Jones unit, against the mean of
+the tap's own registers, and an early branch takes as many
+``BUFx4_ASAP7_75t_L`` as its distance from the mean calls for, up to six a
+pass, over up to six passes. Each region then reaches the trunk with its
+gated and free registers within about 14 ps of one mean, which the trunk
+aligns and from which the port window is measured.
+
 After the tree a root buffer is placed at the mid-south pin, and a buffered
 line of its own runs from it to each tap and to each partition's ``core_clk``
 pin (``flow/visibility_predictor/clock_trunk.tcl``). A line follows the south
@@ -619,8 +641,9 @@ Jones unit's pin is reached along the south strip and each engine's pin from
 the spine. Each line is then delayed at its end, one ``BUFx4_ASAP7_75t_L`` at a
 time, while its sinks are centered more than half a buffer delay before the
 latest line's. A line's sinks are centered at the pin latency plus the middle
-of the local tree's sink latencies for a tap, or plus the middle of the view's
-minimum and maximum clock tree paths for a partition. Regions, pins and lines
+of the latencies of the registers behind a tap, gated ones through their
+gates, or plus the middle of a partition's sink latencies from the latency
+table (section 12.3). Regions, pins and lines
 are found by query from the floorplan variables, so the scripts follow a
 changed outline.
 

@@ -147,9 +147,11 @@ $(HANDOFF_DIR)/$(1)/$(1).%.sdc: $(call results,$(1))/6_final.odb $(call results,
 		RUN_SCRIPT=$$(FLOW_DIR)/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=mode_sdc_$$* run
 	test -s $$@
 
+# The GDS and SPEF carry the time they were written, so they go
+# through scripts/fixed_dates.py to match between builds of one commit
 $(addprefix $(HANDOFF_DIR)/$(1)/,$(filter-out %.sdc,$(call handoff_views,$(1)))): $(HANDOFF_DIR)/$(1)/%: $(call results,$(1))/%
 	mkdir -p $$(@D)
-	cp $$< $$@
+	$$(if $$(filter %.gds %.spef,$$@),python3 $$(PROJECT_ROOT)/scripts/fixed_dates.py --$$(subst .,,$$(suffix $$@)),cp) $$< $$@
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))

@@ -114,14 +114,15 @@ module visibility_predictor (
   // ------------------------------------------------------------------
   // Broadcast stations
   // ------------------------------------------------------------------
-  logic             spine_bcast_valid;
+  logic [3:0]       spine_bcast_valid;
   logic [95:0]      spine_bcast_data;
   logic [14:0]      spine_bcast_tag;
   logic [3:0]       bcast_valid;
   logic [3:0][95:0] bcast_data;
   logic [3:0][14:0] bcast_tag;
 
-  broadcast_station u_station1 (
+  // Station 1 gives each column station its own copy of the valid
+  broadcast_station #(.VALID_COPIES(4)) u_station1 (
     .core_clk   (core_clk),
     .core_reset (core_reset[0]),
     .in_valid   (jones_bcast_valid),
@@ -136,7 +137,7 @@ module visibility_predictor (
     broadcast_station u_station2 (
       .core_clk   (core_clk),
       .core_reset (core_reset[0]),
-      .in_valid   (spine_bcast_valid),
+      .in_valid   (spine_bcast_valid[e]),
       .in_data    (spine_bcast_data),
       .in_tag     (spine_bcast_tag),
       .out_valid  (bcast_valid[e]),

@@ -77,6 +77,7 @@ def write(handoff, documents, run, out):
         "Run:     %s" % run,
         "Commit:  %s%s" % (commit, " (work tree differs from the commit)" if dirty else ""),
         "Files:   %d" % len(rows),
+        "Dates:   GDS and SPEF views written with fixed dates by scripts/fixed_dates.py",
         "",
     ]
     header = ["Level", "View", "Corner", "Bytes", "SHA-256", "File"]

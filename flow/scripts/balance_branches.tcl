@@ -81,19 +81,53 @@ proc branches::pass {number} {
   variable below
   variable registers
   variable roots
-  variable moves
-  set below {}
-  set registers {}
-  set roots {}
-  walk [[$block findBTerm core_clk] getNet] free
-
   set latency {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
     dict set latency [[sta::sta_to_db_pin $pin] getInst] [expr {[dict get $corners slow] * 1e12}]
   }
-  set times [dict values $latency]
-  set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 
+  # A partition balances against the mean of all its clock sinks
+  if {![info exists ::env(CLOCK_BRANCH_ROOTS)]} {
+    set below {}
+    set registers {}
+    set roots {}
+    set port_net [[$block findBTerm core_clk] getNet]
+    walk $port_net free
+    set times [dict values $latency]
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    return [move_roots $number [$port_net getName] $target $latency 1]
+  }
+
+  # The top balances below each tap, against the mean of its registers
+  set moved 0
+  foreach root_net [$block getNets] {
+    if {![string match $::env(CLOCK_BRANCH_ROOTS) [$root_net getName]]} continue
+    set below {}
+    set registers {}
+    set roots {}
+    lassign [walk $root_net free] groups names
+    set times {}
+    foreach register_name $names {
+      set register [$block findInst $register_name]
+      if {[dict exists $latency $register]} {
+        lappend times [dict get $latency $register]
+      }
+    }
+    if {[llength $times] == 0} continue
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    incr moved [move_roots $number [$root_net getName] $target $latency 6]
+  }
+  return $moved
+}
+
+# Branches off the target by more than half a buffer move: a late one
+# up by one stage, an early one behind as many buffers as its delay
+# calls for, up to most
+proc branches::move_roots {number root_name target latency most} {
+  variable block
+  variable registers
+  variable roots
+  variable moves
   set moved 0
   set means {}
   foreach root $roots {
@@ -137,6 +171,8 @@ proc branches::pass {number} {
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $loose
         set action "chain buffer removed"
+      } elseif {$upper ne "NULL" && [string match clock_tap_* [$upper getName]]} {
+        set action "late, at the tap"
       } elseif {$upper ne "NULL" && [string match BUF* [[$upper getMaster] getName]]} {
         # The root moves up past its driver
         $iterm disconnect
@@ -146,8 +182,9 @@ proc branches::pass {number} {
         set action "late, no stage to take out"
       }
     } elseif {$delta < -14.0} {
-      delay_pins [list $iterm] 1 clock_branch_[incr moves]
-      set action "BUFx4 added"
+      set count [expr {max(1, min($most, int(round(-$delta / 25.0))))}]
+      delay_pins [list $iterm] $count clock_branch_[incr moves]
+      set action "$count BUFx4 added"
     }
     if {$action ne ""} {
       if {![string match late* $action]} {
@@ -158,13 +195,17 @@ proc branches::pass {number} {
     }
   }
   if {[llength $means] > 0} {
-    puts [format "Pass %d: register mean %.1f ps, %d branches from %.1f to %.1f ps, %d moved" $number \
-      $target [llength $means] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $moved]
+    puts [format "Pass %d: %s register mean %.1f ps, %d branches from %.1f to %.1f ps, %d moved" $number \
+      $root_name $target [llength $means] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $moved]
   }
   return $moved
 }
 
-for {set number 1} {$number <= 4} {incr number} {
+set passes 4
+if {[info exists ::env(CLOCK_BRANCH_PASSES)]} {
+  set passes $::env(CLOCK_BRANCH_PASSES)
+}
+for {set number 1} {$number <= $passes} {incr number} {
   if {[branches::pass $number] == 0} break
   global_connect
   detailed_placement

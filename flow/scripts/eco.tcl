@@ -16,10 +16,12 @@
 #
 # Rounds stop when the kept database meets the bars on the extracted
 # wires (ECO_SETUP_BAR, ECO_HOLD_BAR, no slew or capacitance miss),
-# when a round changes no cell, or after ECO_ROUNDS. The repair itself
+# when a round changes no cell, when a round is dropped, or after
+# ECO_ROUNDS. A round after a dropped one would start from the same
+# kept database with the same settings, and the flow repeats exactly,
+# so it would only repeat the dropped round. The repair itself
 # aims higher (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN), since the routing
-# of a round moves the figures. The bars are set above the spread of
-# the routed figures between clean runs (specification, section 12).
+# of a round moves the figures (specification, section 15.4).
 #
 # Report: REPORTS_DIR/5_2_eco.rpt, with each round's figures and the
 # worst setup and hold paths of the kept database.
@@ -105,7 +107,8 @@ proc eco::run {} {
     if {[better $state $best]} {
       set best $state
     } else {
-      say "Round $round is not better than round [dict get $best round] and is dropped"
+      say "Round $round is not better than round [dict get $best round] and is dropped, no further round"
+      break
     }
   }
   set kept [dict get $best round]

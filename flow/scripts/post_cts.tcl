@@ -210,6 +210,15 @@ proc delay_pins {iterms count prefix} {
 if {[info exists ::env(CLOCK_TRUNK_TCL)]} {
   source /opt/signoff/sdc.tcl
   set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # Each tap's gated and free branches are balanced before the trunk
+  # aligns the lines, since the trunk centres a region on the mean of
+  # its sinks and a region split by its gates would leave the port
+  # registers outside their window
+  if {[info exists ::env(CLOCK_BRANCH_BALANCE)] && $::env(CLOCK_BRANCH_BALANCE)} {
+    if {[catch {source $::env(FLOW_DIR)/scripts/balance_branches.tcl} message]} { puts $::errorInfo; error $message }
+  }
   if {[catch {source $::env(CLOCK_TRUNK_TCL)} message]} { puts $::errorInfo; error $message }
 }
 
@@ -241,7 +250,7 @@ estimate_parasitics -placement
 # a register mean of 280 ps, and its free registers, which hold port
 # registers, broke the port skew limit. Each branch off the mean by
 # more than half a buffer moves by one stage a pass.
-if {[info exists ::env(CLOCK_BRANCH_BALANCE)] && $::env(CLOCK_BRANCH_BALANCE)} {
+if {[info exists ::env(CLOCK_BRANCH_BALANCE)] && $::env(CLOCK_BRANCH_BALANCE) && ![info exists ::env(CLOCK_TRUNK_TCL)]} {
   source $::env(FLOW_DIR)/scripts/balance_branches.tcl
 }
 
@@ -306,6 +315,10 @@ if {[llength $delayed] > 0} {
 puts "Before repair"
 report_worst_slack -max
 report_worst_slack -min
+# Database before repair, for diagnosis
+if {[info exists ::env(CTS_UNREPAIRED_DB)]} {
+  write_db $::env(CTS_UNREPAIRED_DB)
+}
 
 # ------------------------------------------------------------------
 # Repair

@@ -158,6 +158,73 @@ proc scan_stitch::serpentine {flops block} {
   return $ordered
 }
 
+# Chains of one clock with their flops grouped. A shift path between two
+# branches of the tree sees the skew and the derate of both below the
+# point where they part, and between two clock gates' branches it
+# failed the hold margin in most cases. Each chain therefore takes the
+# flops of one gate, or the free flops of one region, in a run, in the
+# serpentine's order. The runs go to the chain with fewer flops so far,
+# so that every chain crosses the die from south to north and ends in
+# the north rows, near the scan ports, and every other run of a chain
+# goes backwards, so that it starts near where the one before it ended.
+proc scan_stitch::grouped_chains {ordered count block} {
+  set micron [$block getDbUnitsPerMicron]
+  set groups {}
+  foreach inst $ordered {
+    set group free
+    set driver [clock_driver [[$inst findITerm CLK] getNet]]
+    if {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
+      set group [$driver getName]
+    }
+    if {[info commands ::region_of] ne ""} {
+      lassign [$inst getLocation] x y
+      append group /[::region_of [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+    }
+    dict lappend groups $group $inst
+  }
+  set runs  [lrepeat $count {}]
+  set sizes [lrepeat $count 0]
+  foreach run [dict values $groups] {
+    set target 0
+    for {set i 1} {$i < $count} {incr i} {
+      if {[lindex $sizes $i] < [lindex $sizes $target]} {
+        set target $i
+      }
+    }
+    lset runs $target [concat [lindex $runs $target] [list $run]]
+    lset sizes $target [expr {[lindex $sizes $target] + [llength $run]}]
+  }
+
+  # The last run of a chain goes forwards, so that the chain ends on
+  # its northmost flops
+  set chains {}
+  foreach chain_runs $runs {
+    set chain {}
+    set last [expr {[llength $chain_runs] - 1}]
+    for {set i 0} {$i <= $last} {incr i} {
+      set run [lindex $chain_runs $i]
+      if {($last - $i) % 2 == 1} {
+        set run [lreverse $run]
+      }
+      lappend chain {*}$run
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+proc scan_stitch::clock_driver {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 proc scan_stitch::run {} {
   variable max_length
   set block [ord::get_db_block]
@@ -210,11 +277,18 @@ proc scan_stitch::run {} {
     set count  [llength $ports]
     set total  [llength $flops]
     set start  0
+    set grouped {}
+    if {[info exists ::env(SCAN_GROUP_BY_GATE)] && $::env(SCAN_GROUP_BY_GATE)} {
+      set grouped [grouped_chains $flops $count $block]
+    }
     for {set i 0} {$i < $count} {incr i} {
       lassign [lindex $ports $i] si so
       set end   [expr {($total * ($i + 1)) / $count}]
       set chain [lrange $flops $start [expr {$end - 1}]]
       set start $end
+      if {[llength $grouped] > 0} {
+        set chain [lindex $grouped $i]
+      }
       if {[llength $chain] > $max_length} {
         utl::error FLW 926 "Chain $si has [llength $chain] flops, over $max_length"
       }

@@ -209,7 +209,8 @@ dict for {inst_name line} $line_names {
     }
     dict set behind $inst_name [dict get $view_centers $master_name]
   } else {
-    # Sinks of the local tree are the clock pins of its flops
+    # Sinks of the local tree are the clock pins of its flops. A gate
+    # counts by the flops behind it, not by its own clock pin.
     set flops {}
     set queue [list [[$inst findITerm Y] getNet]]
     while {[llength $queue] > 0} {
@@ -218,7 +219,12 @@ dict for {inst_name line} $line_names {
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set load [$iterm getInst]
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        if {[string match ICG* [[$load getMaster] getName]]} {
+          set output [[$load findITerm GCLK] getNet]
+          if {$output ne "NULL"} {
+            lappend queue $output
+          }
+        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
           lappend flops [$load getName]/[[$iterm getMTerm] getName]
         } elseif {[string match BUF* [[$load getMaster] getName]] || [string match INV* [[$load getMaster] getName]]} {
           set output [[$load findITerm Y] getNet]

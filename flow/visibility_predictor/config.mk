@@ -43,10 +43,11 @@ export VERILOG_FILES = $(filter-out $(foreach part,$(PARTITIONS),%/$(part).sv), 
 # Synthesis
 # ------------------------------------------------------------------
 
-# No clock gates at the top. The tree builder puts every gate on the
-# partitions' macro tree and hangs a tree of its own below each, which
-# put the top's flops 370 ps after the partition pins.
-export SYNTH_CLOCK_GATES = 0
+# Enabled datapath registers without a synchronous reset get a clock
+# gate, as in the partitions (synth.tcl). The gates stand in the local
+# trees under the region taps (clock_taps.tcl), each region's gated and
+# ungated branches are balanced before the trunk, and the trunk counts
+# a gate by the sinks behind it (clock_trunk.tcl).
 
 # ------------------------------------------------------------------
 # Floorplan and grid
@@ -74,6 +75,19 @@ export SCAN_EXCLUDE = *u_sync.meta*
 # The ring flops join one group before the tree (pre_cts.tcl)
 export PRE_CTS_TCL = $(FLOW_DIR)/visibility_predictor/pre_cts.tcl
 
+# Gated and free branches are balanced below each region tap before
+# the trunk (post_cts.tcl). A free branch may take several buffers a
+# pass, since a gate and its subtree put its registers 60 to 120 ps
+# after the tap's free ones.
+export CLOCK_BRANCH_BALANCE = 1
+export CLOCK_BRANCH_ROOTS   = clock_tap_*_net
+export CLOCK_BRANCH_PASSES  = 6
+
+# The chains take one gate's flops, or one region's free flops, in a
+# run (scan_stitch.tcl), so that a shift path seldom crosses from one
+# gate's branch to another's
+export SCAN_GROUP_BY_GATE = 1
+
 # Sourced by every stage after the parasitics (set_rc.tcl)
 export LEVEL_STAGE_TCL = $(FLOW_DIR)/visibility_predictor/legalizer.tcl
 
@@ -83,10 +97,18 @@ export LEVEL_STAGE_TCL = $(FLOW_DIR)/visibility_predictor/legalizer.tcl
 
 export MAX_ROUTING_LAYER = M7
 
+# Repair margin of hold after the tree and after global routing. With
+# the gates, a register's data input is most often wired straight to
+# the previous stage's output, and a shift or FIFO path within one
+# gate's branch reads 10 to 14 ps of hold after the tree. At the
+# partitions' 15 ps nearly every such path took a buffer (3,520
+# endpoints in run T4), and repair stopped at its buffer limit.
+export HOLD_SLACK_MARGIN = 8
+
 # Hold across a boundary read 5 ps worse in flat timing than at the top
-# against the partitions' views (run T2), so the top's ECO keeps 10 ps
-# as its repair target. Its bars lie above the spread of its routed
-# figures between runs S3 and S4 (9.8 ps setup, 8.9 ps hold).
-export ECO_HOLD_MARGIN = 10
-export ECO_HOLD_BAR    = 9
+# against the partitions' views (run T2), so the top's ECO bar keeps
+# 5 ps. Two clean runs of one commit now give the same routed figures
+# (runs S5 and S6), so the bars need no room for a run-to-run spread.
+export ECO_HOLD_MARGIN = 8
+export ECO_HOLD_BAR    = 5
 export ECO_SETUP_BAR   = 10

@@ -53,3 +53,33 @@ set die_height  [expr {$margin + ceil(($die_height - $margin) / $row_height - 1e
 
 # The east end takes what a 2:1 outline leaves
 set die_width [snap [expr {max($column1_x + $engine_width + $east_end + $margin, 2.0 * $die_height)}] $site_width]
+
+# ------------------------------------------------------------------
+# Clock regions (um)
+# ------------------------------------------------------------------
+
+set channel_x  [expr {$jones_x + $jones_width}]
+set channel2_x [expr {$column0_x + $engine_width}]
+set east_x     [expr {$column1_x + $engine_width}]
+set core_top   [expr {$die_height - $margin}]
+set core_right [expr {$die_width - $margin}]
+
+set ::region_boxes [dict create \
+  west       [list $margin      $south_row_y $jones_x     $core_top] \
+  south      [list $margin      $margin      $core_right  $south_row_y] \
+  channel    [list $channel_x   $south_row_y $column0_x   $core_top] \
+  channel2   [list $channel2_x  $south_row_y $column1_x   $core_top] \
+  spine_west [list $channel_x   $spine_y     $column1_x   $north_row_y] \
+  spine_east [list $column1_x   $spine_y     $core_right  $north_row_y] \
+  east       [list $east_x      $south_row_y $core_right  $core_top]]
+
+# Spine first, since the channels run through it
+proc region_of {x y} {
+  foreach name {spine_west spine_east west south channel channel2 east} {
+    lassign [dict get $::region_boxes $name] x0 y0 x1 y1
+    if {$x >= $x0 - 0.5 && $x <= $x1 + 0.5 && $y >= $y0 - 0.5 && $y <= $y1 + 0.5} {
+      return $name
+    }
+  }
+  return ""
+}

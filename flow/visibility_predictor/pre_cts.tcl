@@ -3,8 +3,8 @@
 # Top-level steps before the clock tree
 # ------------------------------------------------------------------
 
-source $::env(FLOW_DIR)/scripts/pre_cts.tcl
 source $::env(FLOW_DIR)/visibility_predictor/plan.tcl
+source $::env(FLOW_DIR)/scripts/pre_cts.tcl
 
 # ------------------------------------------------------------------
 # Ring clock sinks
@@ -14,13 +14,15 @@ source $::env(FLOW_DIR)/visibility_predictor/plan.tcl
 # unit and a few in the west strip. The tree builder then stands the
 # ring clock's root between the two groups, over the Jones unit, where
 # no row can take it. The west-strip ring flops join the channel
-# group at the same height before the tree is built.
+# group at the same height before the tree is built, with the ring
+# clock's gates.
 set block    [ord::get_db_block]
 set micron   [$block getDbUnitsPerMicron]
 set east_x   [expr {int(($jones_x + $jones_width + 1.0) * $micron)}]
 set moved    0
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set master_name [[$inst getMaster] getName]
+  if {![string match SDFH* $master_name] && ![string match ICG* $master_name]} continue
   if {[scan_stitch::clock_root [[$inst findITerm CLK] getNet]] ne "ring_clk"} continue
   lassign [$inst getLocation] x y
   if {$x >= $east_x} continue
