@@ -13,7 +13,10 @@ Findings R1 to R11 came from that review, and C1 to C4 from the same review of
 later changes to the architecture. K1 to K5 came from the same review of the
 top's clock distribution (specification section 12.1), which replaced one
 stock tree from the clock pin. R12 to R14 were found while the figures of
-the Visibility Predictor Specification were derived. Each finding is listed
+the Visibility Predictor Specification were derived. A1, A2, G1 and G2 came
+from a review of the two changes considered after release 2.0.1: a Jones
+unit with fewer multipliers, which was not taken, and the clock gating of
+the top's registers. Each finding is listed
 below with its failing case, the fix now in the specification, and the test or
 run that covers it. Testbench runs are named as the signoff bench check prints
 them, and a case that no run contains yet is marked as not yet tested.
@@ -273,3 +276,58 @@ them, and a case that no run contains yet is marked as not yet tested.
      - ``scripts/cell_mix.py`` on the final databases: hold buffers 3.5% of
        the top's cell area (run S1), 3.2% (run S3), 6.6% (run S5, with
        15 ps of hold margin after the tree)
+   * - A1
+     - Area recovery in the Jones unit gains almost no die area
+     - A Jones unit with two complex multipliers (about 23,600 cells) needs a
+       core about 87 um wide instead of 98, but the two engine rows set the
+       die's height, so the 2:1 outline stays 369.90 x 184.95 um.
+       Re-aspecting the engines gains at most 3.5% and moves the engine
+       columns up to 23 um off the bump columns on which the top's IR drop
+       (1.81% of 2%) rests. Keeping the 125 um column pitch gains 0.7%.
+     - high
+     - Not taken. The Jones unit keeps four multipliers, and its outline and
+       the die stay as frozen.
+     - None needed
+   * - A2
+     - A smaller Jones unit breaks throughput at four engine multipliers
+     - With two multipliers the Jones unit delivers a source every 303 cycles
+       or so, against 248 at the legal ``COMPLEX_MULTIPLIERS`` = 4, so the
+       source cycle ratio would be 1.22 against 1.0.
+     - high
+     - Not taken. Any later change to the Jones unit's rate must hold it to
+       the engines' term interval (P + 17 at most 124 x interval).
+     - None needed
+   * - G1
+     - Gated and free registers of one region split apart
+     - About 3,040 of the top's 3,329 registers take a gate, and the rest,
+       with the port registers among them, do not. A gate and its subtree
+       add 45 to 80 ps at SS. The trunk centres a region on the mean of its
+       sinks and the port window counts from the mean arrival, so the port
+       registers would land 50 to 90 ps from it against 44.4 ps, and the
+       top's spread would push flat skew past 100 ps.
+     - high
+     - The free registers of each region hang on a buffer below the tap,
+       and the gated and free branches below each tap are balanced to
+       within 14 ps of the tap's mean before the trunk is built; the trunk
+       counts a gate by the registers behind it (specification, section
+       12.1). The clock budget and the port window are derived again from
+       the balanced spread (section 12.2).
+     - Run T4: every region's gated and free groups within 8 ps at SS
+       (``runs/t4_top_gating.rst``). Run S7: ``signoff`` port-register skew
+       at the top, flat skew and insertion at SS and FF, and sink latency
+       by region and group (``make clock-groups``), in
+       ``runs/s7_release.rst``
+   * - G2
+     - One station-2 gate spans two regions
+     - The four station-2 copies load on one valid, so Yosys makes one gate
+       for 444 registers from x = 127 um to x = 251 um, and the registers
+       that launch into all four engines become the top's latest sinks.
+     - high
+     - Station 1 keeps a copy of its valid for each station-2 copy, so that
+       each copy gets a gate of its own, proven equal to release 2.0.1
+       (``make top-equiv``). A gate whose registers still fall in two regions
+       is cloned before the tree, one copy for each region.
+     - Gate list with registers and region from the routed database, each
+       gate on its own region's tap (``make clock-groups``), and flat
+       boundary setup and hold of the broadcast bits into every engine at SS
+       and FF, in ``runs/s7_release.rst``

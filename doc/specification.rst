@@ -662,8 +662,11 @@ Pin and root buffer                    about 30        Port driver, one BUFx12
 Trunk line to a partition pin          150 to 250      4 to 7 buffers, pads
 Partition, pin to sink center          230 to 300      Latency table (section 12.3)
 Trunk line to a region tap             170 to 370      Up to 8 buffers, pads
-Local tree, tap to sink center         80 to 160       Tree builder, 51 to 1,303
-                                                       sinks
+Local tree, tap to sink center         90 to 220       Tree builder, 6 to 1,351
+                                                       sinks, a gate of 20 to
+                                                       30 ps and its subtree, or
+                                                       the free buffer and its
+                                                       balance buffers
 Common center                          at most 480     Largest line sets it
 Half the widest group's spread         36              Jones unit, 72 ps late
 Insertion, latest sink                 at most 560     35 ps below the limit
@@ -700,9 +703,25 @@ distance from the Jones unit's earliest sinks (matrix-product multipliers) to
 the engines' latest (term multipliers). The Jones unit's own spread is that of its flops in
 the latency table of each run (section 12.3).
 
+The top's gates add their own delay and a subtree to the gated registers of
+a tap only, so they enter the budget through the balance below each tap.
+After the balance, a tap's gated and free registers share one mean within
+14 ps, the trunk aligns the tap's middle with the common center within about
+11 ps, and the top's own registers then spread less than the partitions' do
+(29 ps at SS in run T4, against 72 ps in the Jones unit). The skew across
+both levels is therefore still the distance from the Jones unit's earliest
+sinks to the engines' latest, and the gates take nothing from its budget.
+
+The port window follows from the same spread. A port register is a free
+register, at most 14 ps from its tap's mean after the balance, whose middle
+lies within 11 ps of the common center, plus half its own group's spread
+(3 ps in the west strip in run T4), so it lies within about 28 ps of the
+mean arrival against the window of 44.4 ps.
+
 After the tree the SDC is read again, so that port budgets follow the built
-tree, and setup and then hold are repaired with 10 ps of setup margin and
-15 ps of hold margin at both corners (section 15.4).
+tree, and setup and then hold are repaired with 10 ps of setup margin at
+both corners, and with 15 ps of hold margin in the partitions and 8 ps at
+the top (section 15.4).
 
 12.3 Partition latency
 ----------------------
@@ -1129,18 +1148,28 @@ The bars below are the figures that the routed-database ECO must reach on
 extracted wires before it stops; each lies above the spread of its level.
 The repair of each round aims higher (the margins), and the repairs after
 the tree and after global routing aim at 10 ps of setup and 15 ps of hold
-on estimated wires, above the 2.9 ps and 4.6 ps that routing took from the
-Jones unit in S3.
+on estimated wires in the partitions, above the 2.9 ps and 4.6 ps that
+routing took from the Jones unit in S3, and at 10 ps and 8 ps at the top.
 
 =====================  ===========  ==========  ==============  =============
 Level                  Setup bar    Hold bar    Setup margin    Hold margin
 =====================  ===========  ==========  ==============  =============
 Partitions             5 ps         3 ps        10 ps           8 ps
-Top                    10 ps        9 ps        10 ps           10 ps
+Top                    10 ps        5 ps        10 ps           8 ps
 =====================  ===========  ==========  ==============  =============
+
+Run S6, a second clean run of the release commit on another machine, gave
+S5's figures exactly at every step, the detailed route, the ECO and the top
+included (``runs/s6_repeat.rst``), so the bars need no longer cover a
+spread between clean runs. The top's hold bar keeps 5 ps for boundary
+paths, whose hold read 5 ps worse in flat timing than against the
+partitions' views (run T2). With the gates, most of the top's registers take
+their data straight from the previous stage, and its shift and FIFO paths
+read 10 to 14 ps of hold after the tree. The top therefore repairs hold
+after the tree and after global routing with 8 ps of margin instead of
+15 ps, which at 15 ps took a buffer on nearly every register (run T4).
 
 In the release run S5, with these margins, the routed figures before the ECO
 were +13.3 / +7.4 ps in the engine and +13.1 / +3.1 ps in the Jones unit,
 which met the bars with no round, and +23.7 / -3.2 ps at the top, which
-took two rounds to +23.7 / +10.1 ps. A second clean run of the release
-commit was not made (runs S5 and D1).
+took two rounds to +23.7 / +10.1 ps. Run S6 repeated these figures.

@@ -11,8 +11,9 @@ Each row is one run that decided something. Timing is setup at SS in mode
 (P) it uses ideal clocks and placement parasitics, and hold is at FF before any
 hold repair, for reference only. For the routed runs (R, T) setup and hold are
 the figures of the ``signoff`` run on extracted parasitics, or of the flow's
-final report where no ``signoff`` run was made. DRC is the count of markers
-that ``signoff`` judges.
+final report where no ``signoff`` run was made. Rows at stage ``cts`` or
+``grt`` give the flow's own figures after that stage's repair on estimated
+wires. DRC is the count of markers that ``signoff`` judges.
 
 ===  ====================  =======  ========  ========  ======  ========  ===  ======  ==========
 Run  Level                 Stage    WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells   Area (um2)
@@ -50,6 +51,12 @@ S4   visibility_predictor  signoff  +23.7     0         +9.6    0         0    1
 S5   baseline_engine       signoff  +13.3     0         +8.5    0         0    23,967  4,422
 S5   jones_unit            signoff  +13.1     0         +3.2    0         0    33,050  8,965
 S5   visibility_predictor  signoff  +28.6     0         +9.3    0         0    15,942  n/a
+S6   baseline_engine       signoff  +13.3     0         +8.5    0         0    23,967  4,422
+S6   jones_unit            signoff  +13.1     0         +3.2    0         0    33,050  8,965
+S6   visibility_predictor  signoff  +28.6     0         +9.3    0         0    15,942  n/a
+T4   visibility_predictor  cts      n/a       n/a       n/a     n/a       n/a  9,543   n/a
+T5   visibility_predictor  grt      -174.0    -174.0    +8.0    0         n/a  9,543   n/a
+T6   visibility_predictor  grt      +13.6     0         +8.0    0         n/a  9,543   n/a
 ===  ====================  =======  ========  ========  ======  ========  ===  ======  ==========
 
 Cells and area are those of synthesis (``synth_stat.txt``), macros included in
@@ -74,6 +81,8 @@ the area. The records:
 - ``s5_release.rst``: release run S5 (release 2.0.1), ``make signoff`` from a clean checkout of ``c9a4815``.
 - ``s5_signoff_top.txt``: the summary lines of the top's sign-off in S5.
 - ``s5_handoff_manifest.txt``: views handed off from S5, with their sums.
+- ``s6_repeat.rst``: S6, a second clean run of release 2.0.1 on another machine, which repeated S5's figures at every step.
+- ``t4_top_gating.rst``: T4 to T6, the top with clock gates through global routing; the RTL change and its proofs, hold repair stopped at its buffer limit (T4), chains by gate and the top's hold margin (T5, T6), run U1 (cells by unit).
 
 The pictures in ``pictures/`` are drawn by ``scripts/layout_picture.py``
 (cells coloured by unit, clock buffers red, macros and partitions in grey):

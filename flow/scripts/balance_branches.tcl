@@ -182,9 +182,9 @@ proc branches::move_roots {number root_name target latency most} {
         set action "late, no stage to take out"
       }
     } elseif {$delta < -14.0} {
-      set count [expr {max(1, min($most, int(round(-$delta / 25.0))))}]
-      delay_pins [list $iterm] $count clock_branch_[incr moves]
-      set action "$count BUFx4 added"
+      set buffers [expr {max(1, min($most, int(round(-$delta / 25.0))))}]
+      delay_pins [list $iterm] $buffers clock_branch_[incr moves]
+      set action "$buffers BUFx4 added"
     }
     if {$action ne ""} {
       if {![string match late* $action]} {

@@ -20,6 +20,14 @@ the spine (broadcast stations and drain).
 
 ## Status
 
+Main now holds release 2.1 in progress: the top's enabled registers are
+clock gated (32 gates from synthesis, 40 after the cloning by region, on
+3,150 registers), with the tree, scan and repair changes that the gates call
+for (`runs/t4_top_gating.rst`). Its release run, S7, is `make signoff` from a
+clean checkout of `4a4751e`. Until S7 passes, release 2.0.1 below is the
+signed-off release, and it rebuilds from its own commit as described under
+"Release 2.0.1".
+
 The design is **signed off** at its targets in release 2.0.1, run S5
 (`runs/s5_release.rst`): one `make signoff` from a clean checkout of commit
 `c9a4815` with `build/` empty gave **SIGNOFF PASS** at every level:
@@ -154,11 +162,16 @@ plants a changed byte), and runs `signoff --early` on every level.
 | `make cell-mix` | hold-buffer area and SLVT share of the routed levels |
 | `make latency-table` | regenerates `doc/latency_table.rst` |
 | `make budgets` | regenerates `doc/budgets.rst` from the constraints |
-| `make handoff` | views of every routed level in `build/handoff/`, the pin check of the top's LEF, both generated tables and `build/handoff/MANIFEST.txt` (run label `RUN`, default `local`) |
+| `make handoff` | views of every routed level in `build/handoff/`, the pin check of the top's LEF, both generated tables and `build/handoff/MANIFEST.txt` (run label `RUN`, default `local`); the GDS and SPEF are copied with a fixed date (`scripts/fixed_dates.py`), so that a rebuild of a commit gives every view's sum |
+| `make clock-groups` | the top's clock gates with their regions, and its registers' clock latency by region and by gated or free group at SS and FF |
+| `make top-units` | regenerates `doc/top_units.rst`, the top's cells by unit before and after clock gating |
+| `make top-equiv` | formal equivalence of the top's RTL with release 2.0.1, and of its gated logic with the ungated, with a self-test |
 | `python3 scripts/compare_builds.py --level LEVEL A B` | the first stage result at which two builds of a level differ |
 | `make -f flow/Makefile STAGE-LEVEL` | one level up to a stage (synth, floorplan, place, cts, route, final, views) |
 
-`make signoff` took 5 h 32 min on 15 cores in run S5, with other jobs beside it for part of the time, and two ECO rounds at the top (2 h 59 min in S3). `build/` holds every
+`make signoff` took 5 h 32 min on 15 cores in run S5, with other jobs beside
+it for part of the time, and two ECO rounds at the top, and 3 h 35 min in run
+S6 with the cores to itself. `build/` holds every
 result and is never committed. The project's own checks each have a self-test
 that must fail on a planted fault (`--selftest`).
 
@@ -178,24 +191,22 @@ that must fail on a planted fault (`--selftest`).
 
 ## Open
 
-Nothing is open in `signoff/pending`. What is still weak, from runs S4, D1
-and S5 and the records:
+Nothing is open in `signoff/pending`. What is still weak, from runs S4 to
+S6, D1 and T4 to T6 and the records:
 
-- The flow is shown to repeat exactly only in part: two clean runs of the
-  Jones unit on one machine gave the same databases through the clock tree
-  and the same DEF, guides and router counts after global routing (run D1),
-  and two builds of the engine through global placement matched (`make ci`).
-  The detailed route, the ECO and the top were not run twice, and no second
-  machine was tried. A second clean run of the release commit was not made.
+- Run S6, a second clean run of release 2.0.1 on another machine, repeated
+  S5's figures at every step, the detailed route, the ECO rounds and the top
+  included (`runs/s6_repeat.rst`). Its hand-off GDS and SPEF differed from
+  S5's in their sums, with equal sizes, and carry their time of writing; they
+  were not compared byte for byte, so that the dates are their only
+  difference was not shown. The hand-off now writes both with a fixed date.
 - Every ECO round routes the whole design again, because the detailed router
   has no mode that keeps the other nets' wires. Holding them as special nets
   was tried on the kit's `gcd` example: the router crashed writing pin access
   points (`drt::io::Writer::updateDbAccessPoints`), and with `-no_pin_access`
   it left nets unrouted. A round therefore costs a whole detailed route.
-- A round that is not better than the kept database is followed by the same
-  round again, since each round starts from the kept database and the flow
-  repeats: up to two rounds can be spent for nothing (seen on `gcd` with a
-  tightened clock). Not changed after the release run had started.
+- A round that is not better than the kept database now ends the ECO, since
+  the next round would start from the same database and repeat it.
 - Why the ECO of S4 added no hold buffer at the Jones unit's macro
   write-data pin was not found; S5's routed pins have +11.4 ps or more.
 - The Jones unit's worst setup path is the beam interpolator's weight
