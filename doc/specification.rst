@@ -521,6 +521,8 @@ copy's gate and registers stay in that copy's region. A gate whose registers
 fall in more than one clock region (section 12.1) is cloned before the tree,
 one copy for each region, and each copy stands at the centroid of its
 registers. The cells of each unit before and after gating are listed below.
+The scan flops, chain buffers and the gates' SE connections are added at
+floorplan and are not in the table, which counts the synthesized netlist.
 
 .. include:: top_units.rst
 

@@ -109,10 +109,12 @@ release 2.0 where its clean rebuild S4 failed (`runs/s4_rebuild.rst`):
   10 ps and 9 ps at the top) lie above the spread between S3 and S4
   (specification, section 15.4).
 
-To rebuild it, clone the repository at `c9a4815` or later, link `build/` to
-an empty folder, and run `make signoff`, then `make handoff` for the views
-(the S5 views and their sums are in `runs/s5_handoff_manifest.txt`).
-Commits after `c9a4815` change records and docs only.
+To rebuild it, clone the repository, check out `12e9a15` (commits from
+`c9a4815` to `12e9a15` change records and docs only; later ones change the
+top), link `build/` to an empty folder, and run `make signoff`, then `make
+handoff` for the views (the S5 views and their sums are in
+`runs/s5_handoff_manifest.txt`). Runs S6 and D2 rebuilt it and repeated S5's
+results (`runs/s6_repeat.rst`, `runs/d2_repeat.rst`).
 
 Release 2.0 was run S3 (`runs/s3_release.rst`, commit `83f85d5`); it did
 not rebuild (S4). Release 1.0 was run S1 (`runs/s1_release.rst`), which was
