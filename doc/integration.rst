@@ -82,9 +82,11 @@ the ``core_clk`` pin at SS (Specification, section 12). The Liberty views are
 written with propagated clocks and no source latency, so their arcs count from
 the pin and include the block's insertion delay, and the chip's clock tree
 balances against the latency that they carry. The insertion delay of the routed
-block at SS and FF is recorded with each run in ``runs/`` (run T1 in
-``runs/t1_top.rst``, measured by ``scripts/flat_timing.py``), and the
-pin-to-sink latency of each partition in ``doc/latency_table.rst``.
+block at SS and FF is recorded with each run in ``runs/`` (release run S7 in
+``runs/s7_release.rst``, measured by ``scripts/flat_timing.py``), and the
+pin-to-sink latency of each partition in ``doc/latency_table.rst``. Clock
+gates at every level sit inside the block's tree and are counted in that
+latency, and each gate opens while ``scan_en`` is high.
 
 The block is timed with 27 ps of setup and 10 ps of hold uncertainty on both
 clocks and a 5% derate on cells and wires, or 10% on the memories, whose views
@@ -191,7 +193,9 @@ below. The views are never committed.
 View       File                                 Content
 =========  ===================================  ======================================
 GDS        ``6_final.gds``                      Final layout, the top's with the
-                                                partitions' layouts merged in
+                                                partitions' layouts merged in, with
+                                                a fixed date (2000-01-01) in its
+                                                library and structure records
 LEF        ``LEVEL.lef``                        Abstract with pins, obstructions and
                                                 supply pins
 Liberty    ``LEVEL_slow.lib``,                  Timing model at SS, FF and TT, each
@@ -200,7 +204,8 @@ Liberty    ``LEVEL_slow.lib``,                  Timing model at SS, FF and TT, e
 Netlist    ``6_final.v``                        Final Verilog netlist with the scan
                                                 chains stitched
 SPEF       ``6_final.spef``                     Parasitics of the one extraction, with
-                                                the kit's rules, used at every corner
+                                                the kit's rules, used at every corner,
+                                                with ``*DATE "none"``
 SDC        ``LEVEL.func.sdc``,                  Constraints of each mode as the final
            ``LEVEL.shift.sdc``                  database reads them after the tree
 =========  ===================================  ======================================
@@ -212,7 +217,9 @@ The same target checks the pins of the top's LEF by edge
 and SHA-256 checksum of every view, the commit of the sources with a note if the
 work tree differed from it, and the run label set with ``RUN`` (``make handoff
 RUN=T2``). It is removed at the start, and is written only when every view is
-present.
+present. The GDS and SPEF carry no time of writing, so two builds of one
+commit give the same checksum for every view (run D2 in
+``runs/d2_repeat.rst`` for the partitions).
 
 With the views come the port budgets of every level (``doc/budgets.rst``) and
 the clock latency table of the partitions (``doc/latency_table.rst``).
