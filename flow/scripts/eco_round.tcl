@@ -175,7 +175,7 @@ proc eco::repair {} {
     incr rerouted
   }
   global_route -end_incremental
-  detailed_route {*}[route_args]
+  route_again
   if {[check_antennas]} {
     repair_antennas
     detailed_route {*}[route_args]
@@ -184,6 +184,44 @@ proc eco::repair {} {
     error "ECO round $::env(ECO_ROUND) left unrouted nets"
   }
   return [list $changed $rerouted]
+}
+
+# The detailed router can stop with DRT-1231 on a pin of a net that the
+# round did not touch, when a new cell beside it takes its access point
+# (top, run S7). That net loses its wires too, and the route runs again.
+# The error carries only its number, so the pin is read from the line
+# that the router wrote to this session's log.
+proc eco::route_again {} {
+  set block [ord::get_db_block]
+  set log $::env(LOG_DIR)/5_2_eco_$::env(ECO_ROUND).log
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    if {![catch {detailed_route {*}[route_args]} message]} {
+      return
+    }
+    set pin_name ""
+    if {[string match *DRT-1231* $message] && [file readable $log]} {
+      set handle [open $log]
+      foreach line [split [read $handle] "\n"] {
+        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+      }
+      close $handle
+    }
+    if {$pin_name eq ""} {
+      error $message
+    }
+    set slash [string last / $pin_name]
+    set inst  [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 on $pin_name, whose instance is not found"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    say "Detailed route stopped at $pin_name without an access point; net [$net getName] loses its wires"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  error "Detailed route stopped five times without an access point"
 }
 
 proc eco::run {} {
