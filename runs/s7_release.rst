@@ -1,0 +1,54 @@
+.. ------------------------------------------------------------------
+.. s7_release.rst
+.. Release runs S7 and S8 of the gated top (release 2.1)
+.. ------------------------------------------------------------------
+
+S7 and S8: release runs of the gated top
+========================================
+
+S7: make signoff from a clean checkout
+--------------------------------------
+
+Run S7 is ``make signoff`` in a fresh clone of commit ``4a4751e`` beside the
+locked files, with ``build/`` a link to an empty folder, on 15 cores. It
+started at 14:42:29 and ended at 18:26:38 (3 h 44 min) with exit status 2.
+A pre-check of ``.ci/run`` on the same commit, in a fresh clone with an empty
+``HOME`` at the lowest priority, passed beside it (14:42 to 15:25), and run
+D2 finished its last partition stages until 14:55.
+
+.. code-block:: text
+
+   SIGNOFF PASS jones_unit: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS baseline_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL visibility_predictor (not signed off): 6 passed; failed: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals; not applicable: frozen, rebuilt, faults, record
+
+Both partitions passed with the lock check applied, and their figures equal
+S5's (setup +13.3 and +13.1 ps, hold +8.5 and +3.2 ps). Their stage results
+equal S5's at every stage but the global-route database, as in run D2
+(``scripts/compare_builds.py``). The top equals run T6 at every stage through
+global routing.
+
+The top had no final database. Its routed database read +24.5 ps of setup
+and -3.5 ps of hold with two failing endpoints, below the ECO's 5 ps bar:
+
+.. code-block:: text
+
+   Routed, before the ECO   setup   +24.5 ps (0 failing)  hold    -3.5 ps (2 failing)  slew 0  cap 0
+
+The worst is the Jones unit's ``bcast_tag[10]`` into station 1's
+``out_tag[10]`` at FF, a boundary path that read 8 ps after global routing.
+The first ECO round put in 122 hold buffers, and its detailed route then
+stopped eight minutes in on a pin that the round had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_drain_fifo.storage\[6\]\[42\]$_DFFE_PP_/D does not have access point
+   Error: eco_round.tcl, 251 DRT-1231
+
+The ECO script stopped on the failed round, so the top got no
+``5_2_route.odb``, and every check of its sign-off that reads the layout
+failed with a missing file. The ECO round now reads the pin from its log,
+destroys that net's wires and routes again, up to five times (``ce07e87``).
+The cause of the miss is the top's 8 ps hold margin against the routing
+drop on boundary paths, which the ECO then had to repair; a margin of its
+own for boundary endpoints after the tree would remove it and was not made.

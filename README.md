@@ -23,10 +23,13 @@ the spine (broadcast stations and drain).
 Main now holds release 2.1 in progress: the top's enabled registers are
 clock gated (32 gates from synthesis, 40 after the cloning by region, on
 3,150 registers), with the tree, scan and repair changes that the gates call
-for (`runs/t4_top_gating.rst`). Its release run, S7, is `make signoff` from a
-clean checkout of `4a4751e`. Until S7 passes, release 2.0.1 below is the
-signed-off release, and it rebuilds from its own commit as described under
-"Release 2.0.1".
+for (`runs/t4_top_gating.rst`). Its release run S7, `make signoff` from a
+clean checkout of `4a4751e`, passed both partitions but gave the top no
+final database: the ECO's detailed route stopped on a pin without an access
+point (`runs/s7_release.rst`). The ECO now routes again after such a stop
+(`ce07e87`), and run S8 continues S7's databases from the routed top.
+Release 2.0.1 below is the signed-off release, and it rebuilds from its own
+commit as described under "Release 2.0.1".
 
 The design is **signed off** at its targets in release 2.0.1, run S5
 (`runs/s5_release.rst`): one `make signoff` from a clean checkout of commit
