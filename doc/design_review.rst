@@ -313,7 +313,7 @@ them, and a case that no run contains yet is marked as not yet tested.
        12.1). The clock budget and the port window are derived again from
        the balanced spread (section 12.2).
      - Run T4: every region's gated and free groups within 8 ps at SS
-       (``runs/t4_top_gating.rst``). Run S7: ``signoff`` port-register skew
+       (``runs/t4_top_gating.rst``). Run S8: ``signoff`` port-register skew
        at the top, flat skew and insertion at SS and FF, and sink latency
        by region and group (``make clock-groups``), in
        ``runs/s7_release.rst``
@@ -330,4 +330,4 @@ them, and a case that no run contains yet is marked as not yet tested.
      - Gate list with registers and region from the routed database, each
        gate on its own region's tap (``make clock-groups``), and flat
        boundary setup and hold of the broadcast bits into every engine at SS
-       and FF, in ``runs/s7_release.rst``
+       and FF, in run S8 (``runs/s7_release.rst``)

@@ -57,6 +57,9 @@ S6   visibility_predictor  signoff  +28.6     0         +9.3    0         0    1
 T4   visibility_predictor  cts      n/a       n/a       n/a     n/a       n/a  9,543   n/a
 T5   visibility_predictor  grt      -174.0    -174.0    +8.0    0         n/a  9,543   n/a
 T6   visibility_predictor  grt      +13.6     0         +8.0    0         n/a  9,543   n/a
+S7   baseline_engine       signoff  +13.3     0         +8.5    0         0    23,967  4,422
+S7   jones_unit            signoff  +13.1     0         +3.2    0         0    33,050  8,965
+S7   visibility_predictor  routed   +24.5     0         -3.5    0         n/a  9,543   n/a
 ===  ====================  =======  ========  ========  ======  ========  ===  ======  ==========
 
 Cells and area are those of synthesis (``synth_stat.txt``), macros included in
@@ -82,6 +85,8 @@ the area. The records:
 - ``s5_signoff_top.txt``: the summary lines of the top's sign-off in S5.
 - ``s5_handoff_manifest.txt``: views handed off from S5, with their sums.
 - ``s6_repeat.rst``: S6, a second clean run of release 2.0.1 on another machine, which repeated S5's figures at every step.
+- ``d2_repeat.rst``: D2, a third clean build of the partitions of release 2.0.1, equal to S5 at every stage but the global-route database, and in its GDS and SPEF with fixed dates.
+- ``s7_release.rst``: S7, ``make signoff`` from a clean checkout of the gated top (``4a4751e``): partitions SIGNOFF PASS, the top without a final database after DRT-1231 in its ECO round; S8, the ECO again on S7's routed top, not finished.
 - ``t4_top_gating.rst``: T4 to T6, the top with clock gates through global routing; the RTL change and its proofs, hold repair stopped at its buffer limit (T4), chains by gate and the top's hold margin (T5, T6), run U1 (cells by unit).
 
 The pictures in ``pictures/`` are drawn by ``scripts/layout_picture.py``

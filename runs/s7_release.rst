@@ -52,3 +52,64 @@ destroys that net's wires and routes again, up to five times (``ce07e87``).
 The cause of the miss is the top's 8 ps hold margin against the routing
 drop on boundary paths, which the ECO then had to repair; a margin of its
 own for boundary endpoints after the tree would remove it and was not made.
+
+S8: the top's ECO again on S7's routed database
+-----------------------------------------------
+
+Run S8 continued S7's clone at ``ce07e87``, whose changes since ``4a4751e``
+touch the ECO round's routing, one log line of the branch balance and
+records only. It ran the ECO stage again on
+S7's routed top from 18:32, with the fill, final, sign-off, own checks and
+hand-off to follow. Round 1 again put in its hold buffers, and its detailed
+route stopped on DRT-1231 twice: first on the same pin as in S7, then, in the
+second optimization iteration of the route that followed, on the ``SE`` pin
+of a load-unit FIFO flop, whose net (``scan_en``'s tree) then lost its wires
+too:
+
+.. code-block:: text
+
+   Detailed route stopped at u_drain_fifo.storage\[6\]\[42\]$_DFFE_PP_/D without an access point; net beat_data\[42\] loses its wires
+   [ERROR DRT-1231] Pin u_load.fifo_data\[1\]\[0\]$_DFFE_PP_/SE does not have access point
+   Detailed route stopped at u_load.fifo_data\[1\]\[0\]$_DFFE_PP_/SE without an access point; net net2077 loses its wires
+
+Each attempt routes the whole top again (about 40 minutes here). S8 was
+stopped in its third attempt, at the end of the session, so it has no final
+database, no sign-off and no own check of the gated top.
+
+Release 2.1 against 2.0.1
+-------------------------
+
+Only the figures that exist for both are compared. Power, sign-off margins,
+insertion and skew across both levels, port-register skew, IR drop and the
+hand-off sums of the gated top were not measured, since no routed final
+database of it exists.
+
+==============================================  ====================  ====================
+Figure                                          2.0.1 (S5)            2.1 (U1, T6, S7)
+==============================================  ====================  ====================
+Top cells, flat synthesis                       15,942                9,543
+Top cells, by unit (hierarchical)               16,435                9,658
+Top cell area, by unit (um2)                    2,156.9               1,556.3
+Enable multiplexers                             3,260                 110
+Clock gates, gated registers                    0, 0                  32 (40 after
+                                                                      cloning), 3,150
+Placed cells                                    19,133                15,694
+Hold buffers after the tree                     2,207                 1,076
+Hold buffers after global routing               141                   265
+Routed, before the ECO: setup, hold             +23.7, -3.2 ps        +24.5, -3.5 ps
+Partitions' sign-off                            PASS, PASS            PASS, PASS (equal)
+==============================================  ====================  ====================
+
+Open
+----
+
+- No routed final database of the gated top exists, so release 2.1 is not
+  signed off and release 2.0.1 stays the signed-off release.
+- The routed top misses hold on the Jones unit's ``bcast_tag`` into station
+  1 by 3.5 ps, after reading 8 ps at global routing. The cause is the top's
+  8 ps hold margin against the routing drop on boundary paths; a margin of
+  its own for boundary endpoints after the tree was not made.
+- An ECO round at the top reroutes the whole design and has twice stopped on
+  DRT-1231, on pins next to its new cells. Retrying after clearing the net
+  works but costs a whole route each time. Avoiding the ECO round at the
+  top, by the boundary margin above, is the cause-level fix.

@@ -27,9 +27,12 @@ for (`runs/t4_top_gating.rst`). Its release run S7, `make signoff` from a
 clean checkout of `4a4751e`, passed both partitions but gave the top no
 final database: the ECO's detailed route stopped on a pin without an access
 point (`runs/s7_release.rst`). The ECO now routes again after such a stop
-(`ce07e87`), and run S8 continues S7's databases from the routed top.
-Release 2.0.1 below is the signed-off release, and it rebuilds from its own
-commit as described under "Release 2.0.1".
+(`ce07e87`). Run S8, the ECO again on S7's routed top, stopped on the same
+error twice more and did not finish. The gated top therefore has no routed
+final database, no sign-off and no own check on record, and
+`signoff/pending` lists the release. Release 2.0.1 below is the signed-off
+release, and it rebuilds from its own commit as described under "Release
+2.0.1".
 
 The design is **signed off** at its targets in release 2.0.1, run S5
 (`runs/s5_release.rst`): one `make signoff` from a clean checkout of commit
@@ -123,6 +126,20 @@ Release 2.0 was run S3 (`runs/s3_release.rst`, commit `83f85d5`); it did
 not rebuild (S4). Release 1.0 was run S1 (`runs/s1_release.rst`), which was
 not signed off.
 
+## Release 2.1 (not signed off)
+
+Release 2.1 gates the top's registers. What it has shown so far, against
+release 2.0.1, is in `runs/t4_top_gating.rst` and `runs/s7_release.rst`:
+the top's cells fall from 15,942 to 9,543 after synthesis and its enable
+multiplexers from 3,260 to 110 (run U1, `doc/top_units.rst`), 40 gates
+clock 3,150 registers each within its own region, every region's gated and
+free registers lie within 8 ps of each other at SS after the tree (run T4),
+and hold repair after the tree takes 1,076 buffers against 2,207. Its RTL
+change is proven equal to release 2.0.1 (`make top-equiv`), and the locked
+bench, coverage and mutants pass on it. Power, the sign-off margins,
+insertion and skew across both levels, port-register skew, IR drop and the
+hand-off views of the gated top are not measured yet.
+
 ## RTL freeze
 
 The RTL is frozen at commit `ce84c28`, with the die outline of 369.90 x
@@ -212,6 +229,16 @@ S6, D1 and T4 to T6 and the records:
   it left nets unrouted. A round therefore costs a whole detailed route.
 - A round that is not better than the kept database now ends the ECO, since
   the next round would start from the same database and repeat it.
+- The gated top's routed hold misses by 3.5 ps on the Jones unit's
+  `bcast_tag` into station 1, after 8 ps at global routing (run S7). The
+  top's 8 ps hold margin after the tree, which the gates' direct register
+  paths call for, leaves too little for the routing drop on boundary paths;
+  a margin of its own for boundary endpoints was not made. The ECO round that
+  then runs reroutes the whole top and stopped on DRT-1231 three times in S7
+  and S8, and each retry costs a whole route.
+- The top's clock gates have no unit test of their own beyond the formal
+  proof of the gated logic (`make top-equiv`), which does not cover the
+  library cell, its timing or the SE connection at scan.
 - Why the ECO of S4 added no hold buffer at the Jones unit's macro
   write-data pin was not found; S5's routed pins have +11.4 ps or more.
 - The Jones unit's worst setup path is the beam interpolator's weight
