@@ -91,7 +91,8 @@ the area. The records:
 
 The pictures in ``pictures/`` are drawn by ``scripts/layout_picture.py``
 (cells coloured by unit, clock buffers red, macros and partitions in grey):
-``*_placed.png`` from the P3 databases, ``*_routed.png`` from S5. ``*_clock.png`` are drawn by
+``*_placed.png`` from the P3 databases, ``*_routed.png`` from S5, and
+``visibility_predictor_gated_grt.png`` from S7's gated top after global routing. ``*_clock.png`` are drawn by
 ``scripts/clock_picture.py`` (``make clock-pictures``) from S3: each clock sink coloured by its late latency
 at SS, tree buffers black. ``visibility_predictor_ir_*.png`` are drawn by ``scripts/ir_map.py`` from the
 voltage files of the top's S3 sign-off.
