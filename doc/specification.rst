@@ -625,6 +625,22 @@ spine_east    Spine over the east engine column              Drain, output FIFO
 east          East end                                       Output register
 ============  =============================================  ==================
 
+In runs T4 to T6 and S7 the taps held the gates and free registers listed below.
+Channel 2 held no register and got no tap. The gate copies in the south strip
+and the east end are clones of load-unit FIFO gates and of an output-FIFO
+gate whose registers spilled out of the west strip and the spine.
+
+============  ==============  ===============  =========================
+Tap           Gates           Free registers   Registers behind the tap
+============  ==============  ===============  =========================
+west          11              165              1,351
+south         6 (clones)      0                43
+channel       2               20               93
+spine_west    5               25               491
+spine_east    13              68               1,348
+east          1 (clone)       0                6
+============  ==============  ===============  =========================
+
 A gate and its subtree put the gated registers 60 to 120 ps after the free
 registers of the same tap at SS. The branches below each tap are therefore
 balanced before the trunk is built, as in the Jones unit, against the mean of
