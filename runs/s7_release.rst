@@ -47,7 +47,14 @@ stopped eight minutes in on a pin that the round had not touched:
 
 The ECO script stopped on the failed round, so the top got no
 ``5_2_route.odb``, and every check of its sign-off that reads the layout
-failed with a missing file. The ECO round now reads the pin from its log,
+failed with a missing file. The checks that read the RTL or the synthesized
+netlist passed on the gated top, with the lock applied: the locked bench (13
+of 13 items, 372 cycles a source), coverage, mutants (29 of 30 and 19 of 20
+control, the survivors of release 2.0.1), the cell count (9,538 cells of the
+top's own) and the gate-level bench on the synthesized netlist (9 of the 10
+items of ``gatesim``; the tenth, on the final netlist, failed for the missing
+file). Of the own checks, scan shift passed in both partitions and every
+check that reads the top's final netlist failed for the missing file. The ECO round now reads the pin from its log,
 destroys that net's wires and routes again, up to five times (``ce07e87``).
 The cause of the miss is the top's 8 ps hold margin against the routing
 drop on boundary paths, which the ECO then had to repair; a margin of its
