@@ -31,8 +31,12 @@ set_timing_derate -late  1.10 -cell_delay $macros
 # Mode
 # ------------------------------------------------------------------
 
-# Shift mode holds scan on
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds SE high at every scan flop. The clock gates' SE
+# pins stay free, because OpenSTA passes no clock edge through an ICG
+# whose SE is held high and every register behind it would go
+# unclocked. Their paths from scan_en are timed instead.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
 # ------------------------------------------------------------------
 # Boundary

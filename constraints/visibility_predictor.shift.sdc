@@ -27,8 +27,12 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # ------------------------------------------------------------------
 
-# Shift mode holds scan on
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds SE high at every scan flop. The clock gates' SE
+# pins stay free, because OpenSTA passes no clock edge through an ICG
+# whose SE is held high and every register behind it would go
+# unclocked. Their paths from scan_en are timed instead.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
 # ------------------------------------------------------------------
 # Ports
@@ -74,6 +78,13 @@ set_input_delay  {*}$ring_side -min 0    [get_ports {scan_in[12]}]
 set_output_delay {*}$ring_side -max 2500 [get_ports {scan_out[12]}]
 set_output_delay {*}$ring_side -min 0    [get_ports {scan_out[12]}]
 
+# scan_en is held high through the shift and reaches the clock gates of
+# both clocks, so it is timed against each clock at that clock's gates
+set_input_delay  {*}$core_side -max 2500 [get_ports scan_en]
+set_input_delay  {*}$core_side -min 0    [get_ports scan_en]
+set_input_delay  {*}$ring_side -max 2500 -add_delay [get_ports scan_en]
+set_input_delay  {*}$ring_side -min 0    -add_delay [get_ports scan_en]
+
 # ------------------------------------------------------------------
 # Asynchronous inputs and crossings
 # ------------------------------------------------------------------
@@ -98,3 +109,10 @@ set_max_delay 888.9 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_c
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Crossings carry no hold requirement, ring to core
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# scan_en carries a delay against each clock only for that clock's own
+# gates. Launched by one clock and captured by the other it is not a
+# crossing, since it holds one value through the shift.
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# Same for the ring clock's delay at core_clk gates
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]

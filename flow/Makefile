@@ -182,6 +182,7 @@ ci-place:
 ci-selftest:
 	! $(call ci_check,func,CHECK_EXTRA_SDC=$(FLOW_DIR)/faults/unmatched.sdc)
 	! $(call ci_check,func,CHECK_EXTRA_SDC=$(FLOW_DIR)/faults/unconstrained.sdc)
+	! $(call ci_check,shift,CHECK_EXTRA_SDC=$(FLOW_DIR)/faults/scan_en_held.sdc)
 	! $(call orfs,$(CI_LEVEL)) RUN_SCRIPT=$(FLOW_DIR)/faults/floating_supply.tcl RUN_LOG_NAME_STEM=floating_supply run
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --level $(CI_LEVEL) --selftest \
 		--odb $(CI_RESULTS)/3_3_place_gp.odb

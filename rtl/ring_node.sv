@@ -153,36 +153,41 @@ module ring_node (
   // ------------------------------------------------------------------
   // Core transfer, 4-phase request and acknowledge
   // ------------------------------------------------------------------
+  // The handshake and the STATUS sample it brings are reset only by
+  // the core reset as seen in ring_clk. A ring reset leaves them
+  // running, so every STATUS read after it returns a sample taken by
+  // the core, and request_clear never changes while request is high.
   logic transfer_idle;
 
   assign transfer_idle = !request && !acknowledge_sync;
 
   always_ff @(posedge ring_clk) begin
-    if (ring_reset) begin
-      request           <= 1'b0;
-      request_clear     <= 1'b0;
+    if (core_in_reset) begin
+      request       <= 1'b0;
+      request_clear <= 1'b0;
+      status_held   <= 16'd0;
+    end else if (transfer_idle) begin
+      request       <= 1'b1;
+      request_clear <= write_waiting && control[0];
+    end else if (request && acknowledge_sync) begin
+      request     <= 1'b0;
+      status_held <= status_sample;
+    end
+  end
+
+  // Write state. A ring reset closes an open write and drops one that
+  // waits; a write already in transfer still reaches the core.
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset || core_in_reset) begin
       write_in_transfer <= 1'b0;
       write_waiting     <= 1'b0;
       write_open        <= 1'b0;
-      status_held       <= 16'd0;
-    end else if (core_in_reset) begin
-      request           <= 1'b0;
-      request_clear     <= 1'b0;
-      write_in_transfer <= 1'b0;
-      write_waiting     <= 1'b0;
-      write_open        <= 1'b0;
-      status_held       <= 16'd0;
     end else begin
       if (transfer_idle) begin
-        request           <= 1'b1;
-        request_clear     <= write_waiting && control[0];
         write_in_transfer <= write_waiting;
         write_waiting     <= 1'b0;
         if (write_in_transfer)
           write_open <= 1'b0;
-      end else if (request && acknowledge_sync) begin
-        request     <= 1'b0;
-        status_held <= status_sample;
       end
 
       if (serve && accept_write) begin

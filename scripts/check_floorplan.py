@@ -25,6 +25,7 @@ LEVELS = {
     "baseline_engine": {
         "die": (112.51, 76.43),
         "halo": 2.0,
+        "channel": (10.0, 14.0),
         "max_layer": "M6",
         "supply_pin_layer": "M6",
         "pins": [
@@ -39,6 +40,7 @@ LEVELS = {
     "jones_unit": {
         "die": (100.42, 172.35),
         "halo": 2.0,
+        "channel": (10.0, 14.0),
         "max_layer": "M6",
         "supply_pin_layer": "M6",
         "pins": [
@@ -56,6 +58,7 @@ LEVELS = {
     "visibility_predictor": {
         "die": (369.90, 184.95),
         "halo": 1.0,
+        "channel": (10.0, 12.0),
         "max_layer": "M7",
         "supply_pin_layer": None,
         "pins": [
@@ -70,7 +73,6 @@ LEVELS = {
     },
 }
 
-CHANNEL_UM = (10.0, 14.0)
 MAX_PLACED_UTILIZATION = 75.0
 EDGE_TOLERANCE_UM = 0.5
 
@@ -170,16 +172,23 @@ class Checker:
                 a, b = first.getBBox(), second.getBBox()
                 if a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax():
                     self.fail("%s overlaps %s" % (first.getName(), second.getName()))
-        rows = {}
-        for inst in macros:
-            rows.setdefault(inst.getBBox().yMin(), []).append(inst)
-        for row in rows.values():
-            row.sort(key=lambda inst: inst.getBBox().xMin())
-            for first, second in zip(row, row[1:]):
-                gap = self.um(second.getBBox().xMin() - first.getBBox().xMax())
-                faces = self.pin_side(first) == "east" or self.pin_side(second) == "west"
-                if faces and not CHANNEL_UM[0] <= gap <= CHANNEL_UM[1]:
-                    self.fail("pin channel between %s and %s is %.2f um" % (first.getName(), second.getName(), gap))
+        low, high = self.rules["channel"]
+        for first, second in self.neighbours(macros):
+            gap = self.um(second.getBBox().xMin() - first.getBBox().xMax())
+            faces = self.pin_side(first) == "east" or self.pin_side(second) == "west"
+            if faces and not low <= gap <= high:
+                self.fail("pin channel between %s and %s is %.2f um" % (first.getName(), second.getName(), gap))
+
+    def neighbours(self, macros):
+        """Each macro with the next one to its east that shares some of its height."""
+        pairs = []
+        for first in macros:
+            a = first.getBBox()
+            east = [inst for inst in macros if inst.getBBox().xMin() >= a.xMax()
+                    and inst.getBBox().yMin() < a.yMax() and a.yMin() < inst.getBBox().yMax()]
+            if east:
+                pairs.append((first, min(east, key=lambda inst: inst.getBBox().xMin())))
+        return pairs
 
     def pin_side(self, inst):
         """Side of the macro's signal pins after orientation (all LEF pins lie on its west edge)."""
@@ -304,6 +313,16 @@ def selftest(block, level):
     import odb
     faults = []
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    checker = Checker(block, level)
+    pairs = [(first, second) for first, second in checker.neighbours(macros) if macros[0] not in (first, second)
+             and (checker.pin_side(first) == "east" or checker.pin_side(second) == "west")]
+    if pairs:
+        first, second = pairs[0]
+        widen = checker.rules["channel"][1] * block.getDbUnitsPerMicron() \
+            - (second.getBBox().xMin() - first.getBBox().xMax()) + block.getDbUnitsPerMicron()
+        x, y = second.getLocation()
+        second.setLocation(x + int(widen), y)
+        faults.append("pin channel between %s" % first.getName())
     if macros:
         macro = macros[0]
         macro.setPlacementStatus("PLACED")

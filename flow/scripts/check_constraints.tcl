@@ -66,10 +66,7 @@ foreach endpoint [lrange $unconstrained 0 19] {
 if {[llength $::sdc_warnings] > 0} {
   utl::error FLW 931 "[llength $::sdc_warnings] warnings reading the constraints of mode $mode"
 }
-# OpenSTA passes no clock edge through an ICG whose SE is held high,
-# so in shift mode every gated register looks unconstrained. Endpoints
-# are judged in functional mode only.
-if {[llength $unconstrained] > 0 && $mode eq "func"} {
+if {[llength $unconstrained] > 0} {
   utl::error FLW 932 "[llength $unconstrained] unconstrained endpoints in mode $mode"
 }
 if {[string trim [exec cat $report]] ne ""} {

@@ -236,7 +236,8 @@ proc eco::run {} {
   source $::env(LEVEL_SDC)
   set_propagated_clock [all_clocks]
   if {[info exists ::env(SCAN_EN_FREE)]} {
-    set_false_path -from [get_ports scan_en]
+    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+    set_false_path -from [get_ports scan_en] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
   }
 
   set base $::env(RESULTS_DIR)/5_2_eco_$round

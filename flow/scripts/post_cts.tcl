@@ -232,11 +232,13 @@ set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
-# scan_en is left free in the flow only so that shift paths get hold
-# repair. Both signed-off modes hold it constant, so its own paths to
-# the SE pins are never judged and need no repair buffers.
+# scan_en is left free in the flow so that shift paths get hold
+# repair. Both signed-off modes hold the scan flops' SE pins constant,
+# so scan_en's paths to them need no repair buffers. Its paths to the
+# clock gates' SE pins are timed in shift mode and are repaired.
 if {[info exists ::env(SCAN_EN_FREE)]} {
-  set_false_path -from [get_ports scan_en]
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+  set_false_path -from [get_ports scan_en] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 }
 estimate_parasitics -placement
 
