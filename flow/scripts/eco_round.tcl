@@ -190,11 +190,23 @@ proc eco::repair {} {
 # round did not touch, when a new cell beside it takes its access point
 # (top, run S7). That net loses its wires too, and the route runs again.
 # The error carries only its number, so the pin is read from the line
-# that the router wrote to this session's log.
+# that the router wrote to this session's log. In run S8 a second pin
+# followed the first, so from the third attempt every signal net loses
+# its wires and is routed again along its guides.
 proc eco::route_again {} {
   set block [ord::get_db_block]
   set log $::env(LOG_DIR)/5_2_eco_$::env(ECO_ROUND).log
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {$attempt >= 3} {
+      say "Every signal net loses its wires before route attempt $attempt"
+      foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
     if {![catch {detailed_route {*}[route_args]} message]} {
       return
     }
@@ -221,7 +233,7 @@ proc eco::route_again {} {
       odb::dbWire_destroy $wire
     }
   }
-  error "Detailed route stopped five times without an access point"
+  error "Detailed route stopped four times without an access point"
 }
 
 proc eco::run {} {

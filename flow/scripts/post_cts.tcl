@@ -240,6 +240,30 @@ if {[info exists ::env(SCAN_EN_FREE)]} {
   set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
   set_false_path -from [get_ports scan_en] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 }
+
+# Boundary hold margin. The top's paths from a partition into its own
+# registers read up to 11.5 ps less hold once routed than after global
+# routing (run S7), as the partition's clock pin and the top's taps are
+# wired apart. Their capturing clock pins get a larger hold uncertainty
+# for the flow's repairs, which the stages after the tree inherit from
+# the written SDC. The routing stage's ECO and sign-off read the
+# committed SDC without it.
+if {[info exists ::env(BOUNDARY_HOLD_UNCERTAINTY)]} {
+  set boundary_pins {}
+  foreach master $::env(BOUNDARY_MASTERS) {
+    foreach partition [get_cells -quiet -filter "ref_name == $master" *] {
+      foreach path [find_timing_paths -from $partition -path_delay min -group_path_count 100000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set clock_pin [get_property $path endpoint_clock_pin]
+        if {$clock_pin ne "" && [get_property $clock_pin lib_pin_name] eq "CLK"} {
+          lappend boundary_pins $clock_pin
+        }
+      }
+    }
+  }
+  set_clock_uncertainty -hold $::env(BOUNDARY_HOLD_UNCERTAINTY) $boundary_pins
+  puts "Boundary hold uncertainty $::env(BOUNDARY_HOLD_UNCERTAINTY) ps on [llength $boundary_pins] register clock pins"
+}
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------

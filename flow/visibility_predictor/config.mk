@@ -105,6 +105,16 @@ export MAX_ROUTING_LAYER = M7
 # endpoints in run T4), and repair stopped at its buffer limit.
 export HOLD_SLACK_MARGIN = 8
 
+# Paths from a partition into the top's registers lost up to 11.5 ps of
+# hold from global to detailed routing (run S7: 8 ps after global
+# routing, -3.5 ps routed). Their capturing clock pins carry 22 ps of
+# hold uncertainty in the repairs after the tree and after global
+# routing, 12 ps over the SDC's 10, so that they reach routing with
+# room for the ECO's 5 ps bar.
+export BOUNDARY_MASTERS          = baseline_engine jones_unit
+export BOUNDARY_HOLD_UNCERTAINTY = 22
+export POST_GLOBAL_ROUTE_TCL     = $(FLOW_DIR)/visibility_predictor/post_grt.tcl
+
 # Hold across a boundary read 5 ps worse in flat timing than at the top
 # against the partitions' views (run T2), so the top's ECO bar keeps
 # 5 ps. Two clean runs of one commit now give the same routed figures
