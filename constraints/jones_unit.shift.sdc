@@ -34,9 +34,13 @@ set_timing_derate -late  1.10 -cell_delay $macros
 # Shift mode holds SE high at every scan flop. The clock gates' SE
 # pins stay free, because OpenSTA passes no clock edge through an ICG
 # whose SE is held high and every register behind it would go
-# unclocked. Their paths from scan_en are timed instead.
+# unclocked. Their paths from scan_en are timed instead. A netlist
+# before scan insertion has no scan flop, and scan_en drives nothing.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+if {[llength $scan_flops] > 0} {
+    # Scan flops shift
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 # ------------------------------------------------------------------
 # Boundary

@@ -30,9 +30,13 @@ set_timing_derate -late  1.05 -net_delay
 # Shift mode holds SE high at every scan flop. The clock gates' SE
 # pins stay free, because OpenSTA passes no clock edge through an ICG
 # whose SE is held high and every register behind it would go
-# unclocked. Their paths from scan_en are timed instead.
+# unclocked. Their paths from scan_en are timed instead. A netlist
+# before scan insertion has no scan flop, and scan_en drives nothing.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+if {[llength $scan_flops] > 0} {
+    # Scan flops shift
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 # ------------------------------------------------------------------
 # Ports
@@ -113,6 +117,9 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # scan_en carries a delay against each clock only for that clock's own
 # gates. Launched by one clock and captured by the other it is not a
 # crossing, since it holds one value through the shift.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-# Same for the ring clock's delay at core_clk gates
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+if {[llength $scan_flops] > 0} {
+    # scan_en against core_clk, at ring_clk gates
+    set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+    # scan_en against ring_clk, at core_clk gates
+    set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+}

@@ -74,7 +74,9 @@
       "+test=ring",
       "+test=resets +seed=3",
       "+test=resets +seed=4",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=ring_reset_status +seed=5",
+      "+test=ring_reset_status +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -16,7 +16,8 @@ stock tree from the clock pin. R12 to R14 were found while the figures of
 the Visibility Predictor Specification were derived. A1, A2, G1 and G2 came
 from a review of the two changes considered after release 2.0.1: a Jones
 unit with fewer multipliers, which was not taken, and the clock gating of
-the top's registers. Each finding is listed
+the top's registers. F1 to F3 are faults found in the laid-out design after
+release 2.0.1. Each finding is listed
 below with its failing case, the fix now in the specification, and the test or
 run that covers it. Testbench runs are named as the signoff bench check prints
 them, and a case that no run contains yet is marked as not yet tested.
@@ -313,10 +314,10 @@ them, and a case that no run contains yet is marked as not yet tested.
        12.1). The clock budget and the port window are derived again from
        the balanced spread (section 12.2).
      - Run T4: every region's gated and free groups within 8 ps at SS
-       (``runs/t4_top_gating.rst``). Run S8: ``signoff`` port-register skew
-       at the top, flat skew and insertion at SS and FF, and sink latency
-       by region and group (``make clock-groups``), in
-       ``runs/s7_release.rst``
+       (``runs/t4_top_gating.rst``). Not yet tested on a routed gated top:
+       ``signoff`` port-register skew at the top, flat skew and insertion
+       at SS and FF, and sink latency by region and group (``make
+       clock-groups``). Run S8 stopped without a final database.
    * - G2
      - One station-2 gate spans two regions
      - The four station-2 copies load on one valid, so Yosys makes one gate
@@ -327,7 +328,46 @@ them, and a case that no run contains yet is marked as not yet tested.
        each copy gets a gate of its own, proven equal to release 2.0.1
        (``make top-equiv``). A gate whose registers still fall in two regions
        is cloned before the tree, one copy for each region.
-     - Gate list with registers and region from the routed database, each
-       gate on its own region's tap (``make clock-groups``), and flat
+     - Run T4: gates by region after the tree (``runs/t4_top_gating.rst``).
+       Not yet tested on a routed gated top: the gate list with registers
+       and region from the routed database (``make clock-groups``), and flat
        boundary setup and hold of the broadcast bits into every engine at SS
-       and FF, in run S8 (``runs/s7_release.rst``)
+       and FF. Run S8 stopped without a final database.
+   * - F1
+     - A STATUS read just after a ring reset returned 0
+     - The ring reset cleared the node's STATUS sample and abandoned the
+       transfer. With the core idle and STATUS at 0x0200, reads served from
+       R0 + 4 and R0 + 5 returned OK with 0 until the first transfer after
+       the reset completed at about R0 + 6.
+     - high
+     - The transfers and the STATUS sample are reset by the core reset alone.
+       A ring reset clears CONTROL, the word registers and the open or
+       waiting write (interface, sections 3.4 and 6; specification, section
+       10.2).
+     - test=ring_reset_status (seeds 5 and 8): 36 minimum-length ring resets
+       over the STATUS transfer, reads at R0 + 4 to R0 + 7; fails on the old
+       node with 0 at R0 + 4 and R0 + 5
+   * - F2
+     - Shift mode left every register behind a clock gate unclocked
+     - The shift mode held ``scan_en`` at 1 at the port, which reaches every
+       ICG's SE pin. OpenSTA then disables the gate's CLK to GCLK arc, so the
+       shift paths of about 80% of an engine's registers and of the top's
+       3,150 gated registers had no setup or hold check.
+     - high
+     - The shift mode holds the scan flops' SE pins at 1 and leaves the gates'
+       SE pins free, with ``scan_en`` timed to them (specification, section
+       11). The flow repairs those paths, and the constraint check judges
+       unconstrained endpoints in shift mode too.
+     - CI constraint check in shift mode, and its self-test with ``scan_en``
+       held at the port (``flow/faults/scan_en_held.sdc``), which must fail;
+       shift-mode setup and hold at SS and FF in every level's sign-off
+   * - F3
+     - The floorplan check accepted channels up to 14 um
+     - The check bounded the gaps between neighbouring partitions at 10 to 14
+       um against the specification's 12 um, and paired only partitions of
+       equal height, so the channel east of the Jones unit went unchecked.
+     - low
+     - The top's channels are bounded at 10 to 12 um, and neighbours are
+       paired by shared height (``scripts/check_floorplan.py``).
+     - ``check_floorplan.py --selftest`` widens one channel past its bound,
+       which must fail

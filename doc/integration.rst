@@ -82,8 +82,9 @@ the ``core_clk`` pin at SS (Specification, section 12). The Liberty views are
 written with propagated clocks and no source latency, so their arcs count from
 the pin and include the block's insertion delay, and the chip's clock tree
 balances against the latency that they carry. The insertion delay of the routed
-block at SS and FF is recorded with each run in ``runs/`` (release run S7 in
-``runs/s7_release.rst``, measured by ``scripts/flat_timing.py``), and the
+block at SS and FF is recorded with each run in ``runs/`` (release run S5,
+496.9 ps at SS and 306.1 ps at FF, in ``runs/s5_release.rst``, measured by
+``scripts/flat_timing.py``), and the
 pin-to-sink latency of each partition in ``doc/latency_table.rst``. Clock
 gates at every level sit inside the block's tree and are counted in that
 latency, and each gate opens while ``scan_en`` is high.
@@ -108,7 +109,7 @@ derivation is given in the Specification, section 10.2.
 Reset           Minimum low time        Set by
 ==============  ======================  ===========================================
 ``core_rst_n``  32 ``core_clk`` cycles  Ring handshake back to idle (27.5 cycles)
-``ring_rst_n``  8 ``ring_clk`` cycles   Ring handshake back to idle (6 cycles)
+``ring_rst_n``  8 ``ring_clk`` cycles   Ring node registers cleared (2 cycles)
 ==============  ======================  ===========================================
 
 Either reset may be applied alone, with the effects listed below.
@@ -125,10 +126,10 @@ Reset           Effect on the chip around the block
                 (section 3).
 ``ring_rst_n``  Only the ring node clears. ``ring_out_valid`` falls, words
                 arriving during the reset are dropped and CONTROL reads back
-                0. An open CONTROL write may or may not reach the core. The
-                core keeps running and its data are not disturbed. Words
-                sampled before ring edge R0 + 4 may be dropped (Interface,
-                section 6).
+                0. An open CONTROL write may or may not reach the core.
+                STATUS is left alone. The core keeps running and its data
+                are not disturbed. Words sampled before ring edge R0 + 4 may
+                be dropped (Interface, section 6).
 ==============  =============================================================
 
 

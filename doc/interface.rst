@@ -136,7 +136,9 @@ The node takes one word per ``ring_clk`` cycle, with no back-pressure, through
 an input register and an output register. A word that the node samples at
 ring edge n leaves its output register at ring edge n + 1, so the next node
 samples it at ring edge n + 2. ``ring_out_valid`` follows ``ring_in_valid``
-with the same delay. The node treats each valid word as shown in the following
+with the same delay. A word is served at the edge at which it enters the output
+register, n + 1 for a word sampled at n, and the bounds of section 3.4 count
+from that edge. The node treats each valid word as shown in the following
 table.
 
 =========  =========  ===========================================================
@@ -181,16 +183,18 @@ Address    Register        Access  Reset     Fields
 0x00       IDENTITY        RO      n/a       [31:0] 32'h42505631 ("BPV1")
 0x01       CONTROL         RW      0         [0] SATURATION_CLEAR. [31:1] stored and read
                                              back, no function.
-0x02       STATUS          RO      0         See below
+0x02       STATUS          RO      0 (core  See below
+                                   reset)
 =========  ==============  ======  ========  ==============================================
 
 CONTROL is held in ``ring_clk`` and cleared only by ``ring_rst_n``. Only bit 0
 crosses into ``core_clk``, as a clear request. Every OK write with bit 0 set
 gives one ``saturation_clear`` pulse to the Jones unit and to every engine,
-which clears their saturation flags. A write with bit 0 clear has no effect
-beyond the stored value.
+which clears their saturation flags. Every OK write opens a write (section
+3.5). One with bit 0 clear sends no clear.
 
-The STATUS fields are listed below. All of them clear on a core reset.
+The STATUS fields are listed below. All of them clear on a core reset, and a
+ring reset leaves them alone.
 
 =========  ===================================================================
 Bits       Field
@@ -203,6 +207,12 @@ Bits       Field
 [15:8]     Snapshots broadcast modulo 256, counted at each ``snapshot_done``
 [31:16]    0
 =========  ===================================================================
+
+At the ports, bit 5 is high from the second edge after its RUN beat is taken,
+when no beat waits ahead of it and no snapshot runs. Bit 5, the count and the
+flags that a snapshot sets have their new values before its first beat is on
+``vis_data``, and an engine's flag before the first beat of that engine's
+baselines.
 
 3.4 Handshake into core_clk
 ---------------------------
@@ -233,6 +243,11 @@ The last bound adds 6 cycles of waiting for the next transfer, 6 for the
 transfer that carries the clear, whose sample is taken before the clear, and 4
 until the sample of the following transfer is held in the node and returned.
 
+A ring reset leaves the transfers and the STATUS sample running, so the age
+bound holds for every read served from R0 + 4 on (section 6). It closes an
+open write and drops a waiting one, and a write already in transfer still
+reaches the core.
+
 While the core is in reset, as seen in ``ring_clk``, the ring side abandons an
 open transfer and clears its STATUS sample to 0, which is the value after
 reset. An abandoned write may or may not have reached the core, with no visible
@@ -249,7 +264,9 @@ serves or forwards each of them. Only a CONTROL write can be refused. It gets
 BUSY and has no effect when it is served while an earlier write is still
 open. The originator retries it until it returns OK. A retry served more than
 12 ring_clk cycles after the last OK write returns OK unless the core is in
-reset. Reads are never refused outside a core reset.
+reset. A ring reset closes an open write, so the first CONTROL write from R0 +
+4 on returns OK unless the core is in reset. Reads are never refused outside a
+core reset.
 
 
 4 Visibility port
@@ -277,7 +294,9 @@ in the specification, section 9.
 
 In scan shift ``scan_en`` is high and both clocks run at 100 MHz. Every clock
 gate's SE pin is driven by ``scan_en``, so every chain shifts whatever the
-functional enables. In functional mode ``scan_en`` must be low. Chain mapping
+functional enables. In functional mode ``scan_en`` must be low. In scan shift
+``load_valid`` is held low, since a beat without a credit is a protocol error
+in either mode. The other functional inputs are free. Chain mapping
 and lengths are given in the specification, section 11.
 
 
@@ -300,8 +319,11 @@ Port                Behaviour
                     After the reset it stays low until a new snapshot drains.
 ``ring_out_valid``  Low from at most the 4th ring edge after ``ring_rst_n``
                     falls until words arrive after the reset
-``ring_in_valid``   Words sampled before ring edge R0 + 4 may be dropped. Every
-                    word from R0 + 4 on is handled.
+``ring_in_valid``   Words sampled before ring edge R0 + 4 may be dropped, or
+                    are handled as section 3.2 says, except that CONTROL and
+                    STATUS may answer BUSY. A CONTROL write handled before R0
+                    is cleared by the reset, and its clear may or may not
+                    reach the core. Every word from R0 + 4 on is handled.
 CONTROL, STATUS     BUSY around a core reset (section 3.4)
 ==================  ===========================================================
 
@@ -393,7 +415,11 @@ source or once it has taken up a marker. After each ``result_ready`` it expects
 exactly 124 ``drain_read`` pulses, at least two cycles apart, which read local
 baselines 0 to 123 in order. A ``drain_read`` sampled at the pins at edge n gives
 beat 0 on ``drain_data`` from edge n + 2 and beat 1 from edge n + 3, with
-``drain_valid`` high for each.
+``drain_valid`` high for each. A ``saturation_clear`` sampled at edge n clears
+``saturation`` from edge n + 1, and a clamp sets it no later than its
+snapshot's ``result_ready``. The first ``drain_read`` may be sampled at the
+edge after ``result_ready``. Broadcast words and drain reads are taken from the
+edge after the one at which ``core_reset`` is first sampled low.
 
 
 8 Requests on a shared resource
@@ -451,7 +477,11 @@ listed below, or it is stated that the order is free.
      - The transfer is abandoned and the access gets BUSY. The flags end clear
        either way.
    * - Ring reset during a CONTROL write
-     - The write may or may not reach the core. CONTROL reads 0 afterwards.
+     - A write waiting for its transfer is dropped, and one already in
+       transfer reaches the core. CONTROL reads 0 afterwards.
+   * - Ring reset and a STATUS read
+     - No effect. The transfers run on, and every read from R0 + 4 on returns
+       a sample at most 9 ring_clk cycles old (section 3.4).
    * - ``vis_ready`` falls with reads in flight
      - No loss. Every read reserves two of the 9 output places until its
        beats are transferred.

@@ -222,6 +222,8 @@ Opcode    Command   Fields
 other     none      The beat is consumed and ignored.
 ========  ========  ==========================================================
 
+Bits that the table does not name are ignored.
+
 The 10-bit table address space is mapped as shown below.
 
 ===============  ================  ==========================================
@@ -363,7 +365,9 @@ cells. The Jones unit needs 155 cycles per source, as measured by its own
 testbench, so the engines set the rate. Its matrix products use four complex
 multipliers, and the beam interpolation has its own four 12 x 10 weight
 multipliers. The drain takes at least 992 cycles per snapshot, since each drain
-read yields two beats and reads are issued at most every second cycle.
+read yields two beats and reads are issued at most every second cycle. Without
+back-pressure, once all four engines hold their results, the 992 beats leave
+in 992 consecutive cycles.
 
 The testbench reports ``FIGURE source_cycles``, the marginal cycles per source
 between two snapshots of different source counts in the workload run, and
@@ -464,21 +468,21 @@ clocks running, which leaves 4 cycles of margin. Every pipeline in the core
 clears in one edge of its reset, because only valid bits and control registers
 are reset.
 
-The minimum length of ``ring_rst_n`` is derived in the same way below.
+A ring reset interrupts no handshake, because the transfers into ``core_clk``
+are reset by the core reset alone. The minimum length of ``ring_rst_n`` is
+derived below.
 
 ================  ==========================================================
 ring_clk cycles   Step
 ================  ==========================================================
 1                 Synchronizer uncertainty at the pin
-1                 Node input and output registers and request cleared
-1                 Core sees the request fall and lowers its acknowledge (about
-                  4 core cycles, 3.6 ns)
-3                 Acknowledge into ``ring_clk`` (three edges)
-6                 Total
+1                 Node input and output registers, CONTROL and the open or
+                  waiting write cleared
+2                 Total
 ================  ==========================================================
 
 The minimum low time of ``ring_rst_n`` is 8 ``ring_clk`` cycles with both
-clocks running, which leaves 2 cycles of margin.
+clocks running, which leaves 6 cycles of margin.
 
 A reset of one domain alone has the effects listed below.
 
@@ -492,10 +496,13 @@ Reset             Effect
                   contents are undefined afterwards, so the sender reloads
                   every table. The ring node keeps running and answers CONTROL
                   and STATUS accesses with BUSY until the reset has ended.
-``ring_rst_n``    Clears the ring node only. ``ring_out_valid`` falls, words
-                  arriving during the reset are dropped, CONTROL reads back 0
-                  and an open handshake transfer is abandoned. The core keeps
-                  running and its data are not disturbed.
+``ring_rst_n``    Clears the ring node's word registers, CONTROL and its open
+                  or waiting write. ``ring_out_valid`` falls, words arriving
+                  during the reset are dropped and CONTROL reads back 0. The
+                  transfers into ``core_clk`` and the STATUS sample run on, so
+                  a write already in transfer still reaches the core and
+                  STATUS keeps its age bound. The core keeps running and its
+                  data are not disturbed.
 ================  =============================================================
 
 The cycle-level behaviour at each port around a reset is given in the
@@ -564,6 +571,14 @@ Top, ``ring_clk``     153                         stages, both clocks)
 ``scripts/scan_shift.py`` traces every chain on the routed netlists and shifts
 a random pattern through all of them at once in Icarus, with ``scan_en`` high
 and every functional input low.
+
+The shift mode is timed with every scan flop's SE pin held at 1 and every
+gate's SE pin free. OpenSTA passes no clock edge through an ICG whose SE pin is
+held at 1, so holding the ``scan_en`` port would leave every register behind
+a gate without a clock. ``scan_en`` is timed to the gates' SE pins instead, at
+each partition's input budget and at the top against each clock's own gates,
+and the flow repairs hold on those paths. The hand-off shift SDC of each level
+carries the same constraint.
 
 
 12 Clock tree

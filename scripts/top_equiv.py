@@ -18,6 +18,11 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 RELEASE = "c9a4815"
+
+# Changes since the release that both sides take from the work tree, so
+# that part 1 proves the rest of the work tree equal to the release. The
+# ring node's reset of its STATUS transfer changed on purpose.
+CARRIED = ["rtl/ring_node.sv"]
 TOP = "visibility_predictor"
 PARTITIONS = ["jones_unit", "baseline_engine"]
 REPORT = ROOT / "build" / "equiv" / "top_equiv.txt"
@@ -76,6 +81,8 @@ def write_release(folder):
         target = folder / name
         target.parent.mkdir(parents=True, exist_ok=True)
         target.write_text(git("show", "%s:%s" % (RELEASE, name)))
+    for name in CARRIED:
+        shutil.copyfile(ROOT / name, folder / name)
 
 
 def changed_files(gold, gate):
@@ -484,6 +491,7 @@ def main():
         "Top level equivalence of %s%s" % (TOP, ", self-test" if arguments.selftest else ""),
         "Release %s against the work tree, changed: %s" % (RELEASE, ", ".join(changed) or "nothing"),
         "Black boxes %s: their outputs are free inputs, their inputs are compared" % " and ".join(PARTITIONS),
+        "Taken from the work tree on both sides: %s" % ", ".join(CARRIED),
     ]
     if arguments.selftest:
         lines += [

@@ -118,6 +118,12 @@ module visibility_predictor_tb;
     end
   end
 
+  // last core_clk edge, for the phase between the clocks
+  real core_edge_ns = 0.0;
+
+  always @(posedge core_clk)
+    core_edge_ns = $realtime;
+
   // ----------------------------------------------------------------
   // Device under test
   // ----------------------------------------------------------------
@@ -975,6 +981,126 @@ module visibility_predictor_tb;
     check_status(1, 5'd0);
   endtask
 
+  task automatic check_reset_status(logic [48:0] response, logic [15:0] expected, string name, real phase_ns);
+    if (response[48])
+      fail($sformatf("%s not returned (R0 %0.3f ns after a core_clk edge)", name, phase_ns));
+    else if (response[45:44] !== STATUS_OK || response[31:0] !== {16'd0, expected})
+      fail($sformatf("%s returned status %0d data %h, expected OK and %h (R0 %0.3f ns after a core_clk edge)",
+                     name, response[45:44], response[31:0], {16'd0, expected}, phase_ns));
+  endtask
+
+  // Ring reset of the minimum length, then STATUS reads sampled at R0 + 4 to
+  // R0 + 7 and one later. The core is idle, so each must return its STATUS.
+  task automatic ring_reset_status_reads(logic [15:0] expected, string label,
+                                         inout real phase_low, inout real phase_high);
+    logic [47:0] reads [4];
+    logic [48:0] responses [4];
+    logic [48:0] response;
+    real         release_ns;
+    real         period_ns;
+    real         phase_ns;
+    int          edge_index;
+
+    ring_reset_hold = RING_RESET_CYCLES;
+    wait (!ring_rst_n);
+    wait (ring_rst_n);
+
+    // R0, the first edge after the pin rises
+    @(posedge ring_clk);
+    release_ns = $realtime;
+    phase_ns = release_ns - core_edge_ns;
+    phase_low = phase_ns < phase_low ? phase_ns : phase_low;
+    phase_high = phase_ns > phase_high ? phase_ns : phase_high;
+    @(posedge ring_clk);
+    period_ns = $realtime - release_ns;
+    repeat (2) @(posedge ring_clk);
+
+    // Queue the reads at R0 + 3 so that they leave at the falling edges before
+    // R0 + 4 to R0 + 7. The background check lets the word sampled at R0 + 4
+    // go unanswered, so every answer is checked here.
+    ring_response_queue.delete();
+    for (int n = 0; n < 4; n++) begin
+      reads[n] = ring_word(1'b1, 1'b0, 4'd0, ADDRESS_STATUS, random32());
+      ring_send(reads[n], EXPECT_OK);
+    end
+    @(posedge ring_clk);
+    edge_index = int'(($realtime - release_ns) / period_ns);
+    if (edge_index != 4 || ring_in_valid !== 1'b1 || ring_in_data !== reads[0])
+      fail($sformatf("%s: first STATUS read not at the ring input at R0 + 4", label));
+    ring_collect(4, responses);
+    for (int n = 0; n < 4; n++)
+      check_reset_status(responses[n], expected, $sformatf("%s: STATUS read at R0 + %0d", label, edge_index + n),
+                         phase_ns);
+
+    // one after a full transfer
+    ring_wait(1);
+    @(posedge ring_clk);
+    edge_index = int'(($realtime - release_ns) / period_ns) + 1;
+    ring_access(ring_word(1'b1, 1'b0, 4'd0, ADDRESS_STATUS, random32()), EXPECT_OK, response);
+    check_reset_status(response, expected, $sformatf("%s: STATUS read at R0 + %0d", label, edge_index), phase_ns);
+  endtask
+
+  // Ring reset alone while the core idles with STATUS set, stepped over the
+  // STATUS transfer. Each ring cycle moves R0 by 0.62 of a core_clk cycle, so
+  // the steps also cover the phase between the clocks.
+  task automatic test_ring_reset_status();
+    logic [1:0]  status;
+    logic [31:0] data;
+    logic [15:0] expected;
+    real         phase_low;
+    real         phase_high;
+
+    load_case("ring");
+    phase_low = 1.0e9;
+    phase_high = 0.0;
+
+    // saturating snapshot, core idle
+    send_segments(0, 0);
+    wait_idle(100000);
+    check_status(1, snapshot_flags(0));
+    expected = {8'd1, 3'b000, snapshot_flags(0)};
+
+    // reset after a STATUS read
+    for (int offset = 0; offset < 12; offset++) begin
+      ring_read(ADDRESS_STATUS, EXPECT_OK, status, data);
+      repeat (offset + 1) @(posedge ring_clk);
+      ring_reset_status_reads(expected, $sformatf("after a STATUS read, offset %0d", offset),
+                              phase_low, phase_high);
+    end
+
+    // Reset after a CONTROL write without a clear. The reset falls from the
+    // edge after the write is served, while it waits or is in transfer.
+    for (int offset = 0; offset < 12; offset++) begin
+      @(posedge ring_clk);
+      ring_send(ring_word(1'b1, 1'b1, 4'd0, ADDRESS_CONTROL, random32() & ~32'd1), EXPECT_OK);
+      repeat (offset + 1) @(posedge ring_clk);
+      ring_reset_status_reads(expected, $sformatf("after a CONTROL write, offset %0d", offset),
+                              phase_low, phase_high);
+    end
+
+    // flags cleared, count kept
+    ring_write(ADDRESS_CONTROL, 32'h0000_0001, EXPECT_OK, status);
+    flags_since_clear = '0;
+    check_status(1, 5'd0);
+    expected = 16'h0100;
+
+    // Reset after a CONTROL write with the clear bit, which changes nothing
+    // now that the flags are clear.
+    for (int offset = 0; offset < 12; offset++) begin
+      @(posedge ring_clk);
+      ring_send(ring_word(1'b1, 1'b1, 4'd0, ADDRESS_CONTROL, random32() | 32'd1), EXPECT_OK);
+      repeat (offset + 1) @(posedge ring_clk);
+      ring_reset_status_reads(expected, $sformatf("after a clearing CONTROL write, offset %0d", offset),
+                              phase_low, phase_high);
+    end
+    $display("ring resets with R0 %0.3f to %0.3f ns after a core_clk edge", phase_low, phase_high);
+
+    // core still computes
+    send_segments(1, 1);
+    wait_idle(100000);
+    check_status(2, snapshot_flags(1));
+  endtask
+
   // ----------------------------------------------------------------
   // Run
   // ----------------------------------------------------------------
@@ -996,6 +1122,7 @@ module visibility_predictor_tb;
       "ring":       test_ring();
       "resets":     test_resets();
       "sweep":      test_sweep();
+      "ring_reset_status": test_ring_reset_status();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     ring_wait(4);
