@@ -133,7 +133,15 @@ signoff-%:
 # beside the top's flow, four threads each. Every check runs, and the
 # target fails if any of them failed.
 OWN_CHECKS := $(addprefix scan-shift-,$(LEVELS)) xcheck-netlist flat-timing flat-timing-selftest cell-mix \
-	clock-groups
+	clock-groups floorplan-top
+
+# The top's placed floorplan against its targets, and the check's
+# self-test on the same database
+.PHONY: floorplan-top
+floorplan-top:
+	$(FLOW) check-visibility_predictor
+	python3 scripts/check_floorplan.py --level visibility_predictor --selftest \
+		--odb $(call routed,visibility_predictor)/3_place.odb
 
 .PHONY: top-route
 top-route:
