@@ -321,6 +321,7 @@ def selftest(block, level):
         widen = checker.rules["channel"][1] * block.getDbUnitsPerMicron() \
             - (second.getBBox().xMin() - first.getBBox().xMax()) + block.getDbUnitsPerMicron()
         x, y = second.getLocation()
+        second.setPlacementStatus("PLACED")
         second.setLocation(x + int(widen), y)
         faults.append("pin channel between %s" % first.getName())
     if macros:
