@@ -37,8 +37,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # before scan insertion has no scan flop, and scan_en drives nothing.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
 if {[llength $scan_flops] > 0} {
+    set scan_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
     # Scan flops shift
-    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+    set_case_analysis 1 $scan_enables
 }
 
 # ------------------------------------------------------------------

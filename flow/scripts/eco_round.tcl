@@ -248,8 +248,9 @@ proc eco::run {} {
   source $::env(LEVEL_SDC)
   set_propagated_clock [all_clocks]
   if {[info exists ::env(SCAN_EN_FREE)]} {
-    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-    set_false_path -from [get_ports scan_en] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+    set scan_flops   [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+    set scan_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+    set_false_path -from [get_ports scan_en] -to $scan_enables
   }
 
   set base $::env(RESULTS_DIR)/5_2_eco_$round

@@ -237,8 +237,9 @@ set_propagated_clock [all_clocks]
 # so scan_en's paths to them need no repair buffers. Its paths to the
 # clock gates' SE pins are timed in shift mode and are repaired.
 if {[info exists ::env(SCAN_EN_FREE)]} {
-  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-  set_false_path -from [get_ports scan_en] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  set scan_flops   [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+  set scan_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  set_false_path -from [get_ports scan_en] -to $scan_enables
 }
 
 # Boundary hold margin. The top's paths from a partition into its own
@@ -260,6 +261,9 @@ if {[info exists ::env(BOUNDARY_HOLD_UNCERTAINTY)]} {
         }
       }
     }
+  }
+  if {[llength $boundary_pins] == 0} {
+    utl::error FLW 961 "No register captures a path from $::env(BOUNDARY_MASTERS)"
   }
   set_clock_uncertainty -hold $::env(BOUNDARY_HOLD_UNCERTAINTY) $boundary_pins
   puts "Boundary hold uncertainty $::env(BOUNDARY_HOLD_UNCERTAINTY) ps on [llength $boundary_pins] register clock pins"

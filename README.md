@@ -145,14 +145,21 @@ hand-off views of the gated top are not measured yet.
 The RTL is frozen at commit `ce84c28`, with the die outline of 369.90 x
 184.95 um (2:1) that the partitions' 54% starting utilization gave after
 synthesis with Booth multipliers. The outline is a locked goal of each
-level's sign-off. Two changes were made since, each called for by a failing
+level's sign-off. Four changes were made since, each called for by a failing
 test or report:
 
 - the guard of the RTL assertions, which the failing gate-level bench of runs
   R2 and T1 called for (`runs/s1_release.rst`);
 - the engine accumulator's range check by the sum's top four bits (`3424d61`),
   which the engine's setup miss in S1 and S2 called for; Yosys proved the
-  changed module equal to the old one (`runs/s2_closure.rst`).
+  changed module equal to the old one (`runs/s2_closure.rst`);
+- a copy of station 1's valid for each station-2 copy (`4a4751e`), so that
+  the top's clock gates stay in their regions (design review G2); proven
+  equal to release 2.0.1 (`make top-equiv`);
+- the ring node's reset (`6eb4cb0`): the transfers into `core_clk` and the
+  STATUS sample are reset by the core reset alone, which the bench test
+  `ring_reset_status` called for (STATUS read 0 at R0 + 4 and R0 + 5 after a
+  ring reset alone).
 
 ## Tools
 
@@ -185,6 +192,7 @@ plants a changed byte), and runs `signoff --early` on every level.
 | `make latency-table` | regenerates `doc/latency_table.rst` |
 | `make budgets` | regenerates `doc/budgets.rst` from the constraints |
 | `make handoff` | views of every routed level in `build/handoff/`, the pin check of the top's LEF, both generated tables and `build/handoff/MANIFEST.txt` (run label `RUN`, default `local`); the GDS and SPEF are copied with a fixed date (`scripts/fixed_dates.py`), so that a rebuild of a commit gives every view's sum |
+| `make floorplan-top` | the placed top's floorplan against its targets (partition channels 10 to 12 um among them), and the check's self-test |
 | `make clock-groups` | the top's clock gates with their regions, and its registers' clock latency by region and by gated or free group at SS and FF |
 | `make top-units` | regenerates `doc/top_units.rst`, the top's cells by unit before and after clock gating |
 | `make top-equiv` | formal equivalence of the top's RTL with release 2.0.1, and of its gated logic with the ungated, with a self-test |
