@@ -10,8 +10,10 @@
 # extracted parasitics at every corner, and writes its own database.
 #
 # Order of the databases: fewer misses first (endpoints failing setup
-# or hold, pins over the slew or capacitance limit), then the larger
-# worst slack of setup and hold. A later round is kept only where it is
+# or hold, pins over the slew or capacitance limit, violations that the
+# detailed route left), then the larger worst slack of setup and hold.
+# In run S9 a top round's route ended with 348 spacing violations and
+# was kept for its better hold. A later round is kept only where it is
 # better by that order, so a round that loses slack is dropped.
 #
 # Rounds stop when the kept database meets the bars on the extracted
@@ -67,7 +69,7 @@ proc eco::session {round input spef} {
 
 proc eco::misses {state} {
   return [expr {[dict get $state setup_fails] + [dict get $state hold_fails] \
-    + [dict get $state slew] + [dict get $state cap]}]
+    + [dict get $state slew] + [dict get $state cap] + [dict get $state drc]}]
 }
 
 proc eco::worst {state} {
@@ -85,7 +87,7 @@ proc eco::better {a b} {
 proc eco::met {state} {
   return [expr {[dict get $state setup] >= $::env(ECO_SETUP_BAR) \
     && [dict get $state hold] >= $::env(ECO_HOLD_BAR) \
-    && [dict get $state slew] == 0 && [dict get $state cap] == 0}]
+    && [dict get $state slew] == 0 && [dict get $state cap] == 0 && [dict get $state drc] == 0}]
 }
 
 proc eco::run {} {

@@ -68,6 +68,18 @@ proc eco::figures {label} {
   return $figures
 }
 
+# Violations left by a detailed route, from its report
+proc eco::violations {report} {
+  if {![file readable $report]} {
+    error "No router report $report"
+  }
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  say "Router violations: $count ([file tail $report])"
+  return $count
+}
+
 # Pins and placement of every net, to find the nets that changed
 proc eco::net_keys {} {
   variable block
@@ -264,6 +276,7 @@ proc eco::run {} {
 
   if {$round == 0} {
     set state [figures "Routed, before the ECO"]
+    dict set state drc [violations $::env(REPORTS_DIR)/5_route_drc.rpt]
     dict set state changed 0
     dict set state rerouted 0
     dict set state odb $::env(ECO_INPUT)
@@ -279,6 +292,7 @@ proc eco::run {} {
       extract $base
       read_parasitics $base.spef
       set state [figures "After round $round"]
+      dict set state drc [violations $::env(REPORTS_DIR)/5_2_eco_${round}_drc.rpt]
       dict set state changed $changed
       dict set state rerouted $rerouted
       dict set state odb [file tail $base.odb]
