@@ -84,11 +84,9 @@ set_output_delay {*}$ring_side -max 2500 [get_ports {scan_out[12]}]
 set_output_delay {*}$ring_side -min 0    [get_ports {scan_out[12]}]
 
 # scan_en is held high through the shift and reaches the clock gates of
-# both clocks, so it is timed against each clock at that clock's gates
+# both clocks. Its delay counts against core_clk.
 set_input_delay  {*}$core_side -max 2500 [get_ports scan_en]
 set_input_delay  {*}$core_side -min 0    [get_ports scan_en]
-set_input_delay  {*}$ring_side -max 2500 -add_delay [get_ports scan_en]
-set_input_delay  {*}$ring_side -min 0    -add_delay [get_ports scan_en]
 
 # ------------------------------------------------------------------
 # Asynchronous inputs and crossings
@@ -115,12 +113,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Crossings carry no hold requirement, ring to core
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
-# scan_en carries a delay against each clock only for that clock's own
-# gates. Launched by one clock and captured by the other it is not a
-# crossing, since it holds one value through the shift.
+# At the ring_clk gates scan_en crosses from core_clk. It holds its
+# value through the shift and changes only between shift and capture,
+# so one shift period bounds it in place of one core period.
 if {[llength $scan_flops] > 0} {
-    # scan_en against core_clk, at ring_clk gates
-    set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-    # scan_en against ring_clk, at core_clk gates
-    set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+    # scan_en into the ring_clk gates
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
