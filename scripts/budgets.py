@@ -85,6 +85,22 @@ proc get_lib_cells {patterns} {
     foreach pattern $patterns { lappend found CELL:$pattern }
     return $found
 }
+# Only the scan flops and their SE pins are looked up by cell
+proc get_cells {args} {
+    lassign [parse get_cells {-hierarchical 0 -filter 1} $args] options positional
+    if {[llength $positional] || [dict get $options -filter] ne "ref_name =~ SDFH*"} {
+        error "get_cells $args cannot be interpreted"
+    }
+    return SCAN:flops
+}
+proc get_pins {args} {
+    lassign [parse get_pins {-of_objects 1 -filter 1} $args] options positional
+    if {[llength $positional] || [dict get $options -of_objects] ne "SCAN:flops"
+        || [dict get $options -filter] ne "lib_pin_name == SE"} {
+        error "get_pins $args cannot be interpreted"
+    }
+    return SCAN:enables
+}
 proc all_clocks {} {
     set found {}
     foreach clock $::clocks { lappend found CLOCK:$clock }
@@ -214,6 +230,9 @@ def object_label(objects):
     buses = {}
     for item in objects:
         kind, _, name = item.partition(":")
+        if kind == "SCAN":
+            labels.append({"flops": "every scan flop", "enables": "every scan flop's SE pin"}[name])
+            continue
         if kind == "ALL":
             labels.append({"inputs_no_clocks": "every input but the clock",
                            "inputs": "every input", "outputs": "every output"}[name])
