@@ -314,10 +314,11 @@ them, and a case that no run contains yet is marked as not yet tested.
        12.1). The clock budget and the port window are derived again from
        the balanced spread (section 12.2).
      - Run T4: every region's gated and free groups within 8 ps at SS
-       (``runs/t4_top_gating.rst``). Not yet tested on a routed gated top:
-       ``signoff`` port-register skew at the top, flat skew and insertion
-       at SS and FF, and sink latency by region and group (``make
-       clock-groups``). Run S8 stopped without a final database.
+       (``runs/t4_top_gating.rst``). Run S9 on the routed gated top (``make
+       clock-groups``): gated against free means within 12.1 ps at SS and
+       2.1 ps at FF in every region; ``signoff`` port-register skew at the
+       top and flat skew and insertion at SS and FF in
+       ``runs/s9_release.rst``
    * - G2
      - One station-2 gate spans two regions
      - The four station-2 copies load on one valid, so Yosys makes one gate
@@ -329,10 +330,10 @@ them, and a case that no run contains yet is marked as not yet tested.
        (``make top-equiv``). A gate whose registers still fall in two regions
        is cloned before the tree, one copy for each region.
      - Run T4: gates by region after the tree (``runs/t4_top_gating.rst``).
-       Not yet tested on a routed gated top: the gate list with registers
-       and region from the routed database (``make clock-groups``), and flat
-       boundary setup and hold of the broadcast bits into every engine at SS
-       and FF. Run S8 stopped without a final database.
+       Run S9: every ``core_clk`` gate drives registers of its own region
+       only, from the routed database (``make clock-groups``), and every
+       partition pin, the broadcast bits into every engine among them, met
+       setup and hold at SS and FF in flat timing (``runs/s9_release.rst``)
    * - F1
      - A STATUS read just after a ring reset returned 0
      - The ring reset cleared the node's STATUS sample and abandoned the
@@ -346,7 +347,8 @@ them, and a case that no run contains yet is marked as not yet tested.
        10.2).
      - test=ring_reset_status (seeds 5 and 8): 36 minimum-length ring resets
        over the STATUS transfer, reads at R0 + 4 to R0 + 7; fails on the old
-       node with 0 at R0 + 4 and R0 + 5
+       node with 0 at R0 + 4 and R0 + 5. Passes in run S9 on the RTL and in
+       ``gatesim`` on the synthesized and routed netlists
    * - F2
      - Shift mode left every register behind a clock gate unclocked
      - The shift mode held ``scan_en`` at 1 at the port, which reaches every

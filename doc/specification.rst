@@ -1202,7 +1202,23 @@ read 10 to 14 ps of hold after the tree. The top therefore repairs hold
 after the tree and after global routing with 8 ps of margin instead of
 15 ps, which at 15 ps took a buffer on nearly every register (run T4).
 
+Paths from a partition into the top's registers lost up to 11.5 ps of hold
+from global to detailed routing in run S7, where the partition's clock pin
+and the top's taps are wired apart. The registers that capture them carry
+22 ps of hold uncertainty, 12 ps over the SDC's 10 ps, in the repairs after
+the tree and after global routing. Detailed routing, the ECO and sign-off
+judge the SDC's own uncertainty. The violations that a round's detailed
+route leaves count as misses, so a round with violations is never kept over
+a clean database.
+
 In the release run S5, with these margins, the routed figures before the ECO
 were +13.3 / +7.4 ps in the engine and +13.1 / +3.1 ps in the Jones unit,
 which met the bars with no round, and +23.7 / -3.2 ps at the top, which
 took two rounds to +23.7 / +10.1 ps. Run S6 repeated these figures.
+
+In release run S9 the routed figures before the ECO were +13.7 / +8.8 ps in
+the engine and +11.5 / +5.3 ps in the Jones unit, which met the bars with
+no round, and +22.7 / +4.9 ps at the top, whose worst hold was a scan path
+inside the channel region and no longer a boundary path. The top's round 1
+left 348 spacing violations and was dropped, so the routed database was
+kept below the 5 ps bar; sign-off read +3.7 ps of hold.

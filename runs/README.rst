@@ -60,6 +60,9 @@ T6   visibility_predictor  grt      +13.6     0         +8.0    0         n/a  9
 S7   baseline_engine       signoff  +13.3     0         +8.5    0         0    23,967  4,422
 S7   jones_unit            signoff  +13.1     0         +3.2    0         0    33,050  8,965
 S7   visibility_predictor  routed   +24.5     0         -3.5    0         n/a  9,543   n/a
+S9   baseline_engine       signoff  +13.7     0         +9.5    0         0    23,962  4,422
+S9   jones_unit            signoff  +11.5     0         +5.3    0         0    33,045  8,965
+S9   visibility_predictor  signoff  +38.0     0         +3.7    0         0    9,574   n/a
 ===  ====================  =======  ========  ========  ======  ========  ===  ======  ==========
 
 Cells and area are those of synthesis (``synth_stat.txt``), macros included in
@@ -87,11 +90,13 @@ the area. The records:
 - ``s6_repeat.rst``: S6, a second clean run of release 2.0.1 on another machine, which repeated S5's figures at every step.
 - ``d2_repeat.rst``: D2, a third clean build of the partitions of release 2.0.1, equal to S5 at every stage but the global-route database, and in its GDS and SPEF with fixed dates.
 - ``s7_release.rst``: S7, ``make signoff`` from a clean checkout of the gated top (``4a4751e``): partitions SIGNOFF PASS, the top without a final database after DRT-1231 in its ECO round; S8, the ECO again on S7's routed top, not finished.
+- ``s9_release.rst``: release run S9 (release 2.2), ``make signoff`` from a clean checkout of ``d65be73`` with the ring-reset, shift-mode and channel repairs: SIGNOFF PASS at every level, after the top's ECO stage, sign-off and hand-off were run again by hand on its databases.
+- ``s9_handoff_manifest.txt``: views handed off from S9, with their sums.
 - ``t4_top_gating.rst``: T4 to T6, the top with clock gates through global routing; the RTL change and its proofs, hold repair stopped at its buffer limit (T4), chains by gate and the top's hold margin (T5, T6), run U1 (cells by unit).
 
 The pictures in ``pictures/`` are drawn by ``scripts/layout_picture.py``
 (cells coloured by unit, clock buffers red, macros and partitions in grey):
-``*_placed.png`` from the P3 databases, ``*_routed.png`` from S5, and
+``*_placed.png`` from the P3 databases, ``*_routed.png`` from S9, and
 ``visibility_predictor_gated_grt.png`` from S7's gated top after global routing. ``*_clock.png`` are drawn by
 ``scripts/clock_picture.py`` (``make clock-pictures``) from S3: each clock sink coloured by its late latency
 at SS, tree buffers black. ``visibility_predictor_ir_*.png`` are drawn by ``scripts/ir_map.py`` from the

@@ -11,91 +11,123 @@ gating. The specification is `doc/specification.rst`, the ports and registers
 are in `doc/interface.rst`, and `doc/integration.rst` gives the rules for the
 surrounding system.
 
-![Top level after routing (run S5)](runs/pictures/visibility_predictor_routed.png)
+![Top level after routing (run S9)](runs/pictures/visibility_predictor_routed.png)
 
-The picture shows the release run S5: the Jones unit on the west, four engines
+The picture shows the release run S9: the Jones unit on the west, four engines
 in two rows around the spine, and the top's own cells in the west strip (load
 unit), the channel east of the Jones unit (ring node), the south strip and
 the spine (broadcast stations and drain).
 
 ## Status
 
-Main now holds release 2.1 in progress: the top's enabled registers are
-clock gated (32 gates from synthesis, 40 after the cloning by region, on
-3,150 registers), with the tree, scan and repair changes that the gates call
-for (`runs/t4_top_gating.rst`). Its release run S7, `make signoff` from a
-clean checkout of `4a4751e`, passed both partitions but gave the top no
-final database: the ECO's detailed route stopped on a pin without an access
-point (`runs/s7_release.rst`). The ECO now routes again after such a stop
-(`ce07e87`). Run S8, the ECO again on S7's routed top, stopped on the same
-error twice more and did not finish. The gated top therefore has no routed
-final database, no sign-off and no own check on record, and
-`signoff/pending` lists the release. Release 2.0.1 below is the signed-off
-release, and it rebuilds from its own commit as described under "Release
-2.0.1".
-
-The design is **signed off** at its targets in release 2.0.1, run S5
-(`runs/s5_release.rst`): one `make signoff` from a clean checkout of commit
-`c9a4815` with `build/` empty gave **SIGNOFF PASS** at every level:
+The design is **signed off** at its targets in release 2.2, run S9
+(`runs/s9_release.rst`), with the lock check applied at every level:
 
 ```
-SIGNOFF PASS baseline_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS jones_unit: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS visibility_predictor: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+SIGNOFF PASS baseline_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS jones_unit: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS visibility_predictor: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 ```
 
-The lock check was not applicable in that clone, which had no locked files
-beside it; in the project checkout it passed at every level. The project's
-own checks (scan shift at every level, the four-state reset check on the
-routed netlists, flat timing and its self-test, the cell mix) ran on the
-same databases in the same command (results in the record). `make handoff
-RUN=S5` followed in the same clone. `signoff/pending` is empty.
+The project's own checks passed on the same databases: scan shift through
+every chain at every level, the four-state reset check on the routed
+netlists, flat timing and its self-test, the cell mix, the top's clock
+groups, and the top's floorplan check and its self-test. `make handoff
+RUN=S9` wrote the views (`runs/s9_handoff_manifest.txt`).
 
-Release 2.0 (run S3, `83f85d5`) did not rebuild to SIGNOFF PASS: run S4
-(`runs/s4_rebuild.rst`), `make signoff` in a fresh clone of `893fa69`,
-failed the Jones unit on slack (setup -0.8 ps, hold -0.2 ps) and the top on
-`levels`. The causes (a run-to-run difference in the scan scripts, an ECO
-that kept its last round, margins below the spread) are mended in 2.0.1.
-What is still weak is listed under "Open".
+Release 2.2 is the gated top of release 2.1 with three repairs, and it is
+the release that carries them:
+
+- a ring reset no longer clears the ring node's STATUS sample or its
+  transfer, so every STATUS read from R0 + 4 on returns a sample at most 9
+  `ring_clk` cycles old (in 2.0.1 and 2.1, reads at R0 + 4 and R0 + 5
+  returned 0);
+- shift mode holds the scan flops' SE pins instead of the `scan_en` port,
+  so the registers behind the clock gates are clocked and their shift paths
+  are timed at SS and FF at every level (the sign-off of 2.0.1 timed none
+  of them, about 80% of an engine's registers);
+- the top's floorplan check bounds the partition channels at 12 um (they
+  measure 11.9 um).
+
+S9 was not one unattended `make signoff`. It started from a fresh clone of
+`d65be73` with `build/` empty, and both partitions passed in it. At the top
+the ECO stage, the sign-off and the hand-off were run again by hand on the
+same databases, after fixes that changed no layout input before them: the
+ECO no longer keeps a round whose route leaves violations (`b6c4d2a`), the
+top's shift SDC bounds `scan_en`'s crossing into the `ring_clk` gates
+(`5b57764`), and the budget reader reads the new SDC lookup (`8cf78a6`). A
+clean `make signoff` of the final commit was not run, and `signoff/pending`
+says so.
+
+Release 2.0.1 (run S5, `c9a4815`) was the previous signed-off release. It
+carries neither repair, and its shift-mode sign-off left the registers
+behind the clock gates untimed. Release 2.1 (the gated top, runs S7 and S8)
+was never signed off. What is still weak is listed under "Open".
 
 ## Targets and results
 
 Each figure names the run (records in `runs/`) and the commit of the sources
-that produced it. Run S5 is the release run at `c9a4815`, for every level's
-flow, every `signoff` run and every own check (`runs/s5_release.rst`).
+that produced it. Run S9 is the release run of 2.2: every level's flow from
+`d65be73`, the top's ECO stage from `b6c4d2a`, and every `signoff` run and
+own check from `5b57764` on those databases (`runs/s9_release.rst`).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Source cycles (term interval 3) | at most 496, at most 124 x interval | 372 (planned 372) | S5, bench test=workload | c9a4815 |
+| Source cycles (term interval 3) | at most 496, at most 124 x interval | 372 (planned 372) | S9, bench test=workload | 5b57764 |
 | Broadcast latency | at most 5 cycles, equal in all engines | 4 in each engine | B1, measure_latency.py | 1b8c23d |
 | Drain latency | at most 5 cycles | 3 (beat 0), 4 (beat 1) | B1, measure_latency.py | 1b8c23d |
-| Coverage | 90% of lines and branches | top 99.6% lines, 99.0% branches; engine 99.3%, 99.2%; Jones 99.3%, 99.3% | S5 | c9a4815 |
-| Mutants caught | 85% overall, 70% control | top 29/30, 19/20; engine 29/30, 18/20; Jones 29/30, 19/20 | S5 | c9a4815 |
-| Gate-level bench | every run passes | every run passes at every level from three random starts and from all ones | S5 | c9a4815 |
-| Reset state of control outputs | none unknown | none unknown on the routed netlists of every level (414 core_clk, 72 ring_clk cycles) | S5, reset_xcheck.py | c9a4815 |
-| Setup at SS, sign-off | 0 ps | engine +13.3, Jones +13.1, top +28.6 ps | S5 | c9a4815 |
-| Hold at FF, sign-off | 0 ps | engine +8.5, Jones +3.2, top +9.3 ps | S5 | c9a4815 |
-| Port-register skew | 44.4 ps | engine 32.6, Jones 32.6, top 18.3 ps | S5 | c9a4815 |
-| Clock-pin slew at TT | 60 ps | engine 27.3, Jones 28.5, top 39.7 ps | S5 | c9a4815 |
-| Data slew | 320 ps | no pin over at any level (`signoff` electrical) | S5 | c9a4815 |
-| Static IR drop | 1% per partition, 2% top | engine 0.48%, Jones 0.48%, top 1.81% at 264.5 mW | S5 | c9a4815 |
-| Hold buffers | under 10% of cell area | engine 7.9%, Jones 7.1%, top 6.6% (S3: 6.4, 5.3, 3.2%: the 15 ps hold margin) | S5, cell_mix.py | c9a4815 |
-| SLVT cells | at most 25% | engine 16.5%, Jones 16.0%, top 18.3% | S5, cell_mix.py | c9a4815 |
-| Insertion delay, flat | at most 595 ps | 496.9 ps at SS, 306.1 ps at FF | S5, flat_timing.py | c9a4815 |
-| Skew across both levels | at most 100 ps | 86.8 ps at SS, 63.9 ps at FF, late against late (83.4 and 59.4 early) | S5, flat_timing.py | c9a4815 |
-| Boundary bits, flat | hold and setup met | every partition pin met at SS and FF | S5, flat_timing.py | c9a4815 |
-| Scan chains | every chain shifts | all 13 chains at the top (153 to 1,757 flops) and both chains of each partition shift on the routed netlists | S5, scan_shift.py | c9a4815 |
-| DRC, LVS | `signoff` | DRC and LVS pass at every level (no marker beyond a stock block's). The kit has no antenna rules and no LVS deck: `signoff`'s LVS traces the GDS's metal and vias to the cells' pins and extracts no device, and at the top it does not look inside the partitions. The flow's `make lvs` fails as installed and is not used | S5 | c9a4815 |
-| Outline | frozen, 2:1 | 369.90 x 184.95 um (68,413 um2); engine 112.51 x 76.43, Jones unit 100.42 x 172.35 um | S5 | c9a4815 |
-| Engine cells | about 22,000 | 23,962 | S5 synthesis | c9a4815 |
-| Jones unit cells | about 20,000 | 33,045 | S5 synthesis | c9a4815 |
-| Top cells (own) | about 11,000 | 15,937 | S5 synthesis | c9a4815 |
-| All levels | about 119,000 | 144,830 (4 engines) | S5 synthesis | c9a4815 |
+| STATUS after a ring reset | at most 9 ring_clk cycles old from R0 + 4 | every read at R0 + 4 to R0 + 7 and later exact, 36 resets a seed | S9, bench test=ring_reset_status | 5b57764 |
+| Coverage | 90% of lines and branches | top 99.6% lines, 99.1% branches; engine 99.3%, 99.2%; Jones 99.3%, 99.3% | S9 | 5b57764 |
+| Mutants caught | 85% overall, 70% control | top 29/30, 20/20; engine 29/30, 18/20; Jones 29/30, 19/20 | S9 | 5b57764 |
+| Gate-level bench | every run passes | every run passes at every level from three random starts and from all ones, on the synthesized and routed netlists | S9 | 5b57764 |
+| Reset state of control outputs | none unknown | none unknown on the routed netlists of every level (414 core_clk, 72 ring_clk cycles) | S9, reset_xcheck.py | 5b57764 |
+| Setup at SS, sign-off | 0 ps | engine +13.7, Jones +11.5, top +38.0 ps | S9 | 5b57764 |
+| Hold at FF, sign-off, both modes | 0 ps | engine +9.5, Jones +5.3, top +3.7 ps; shift mode covers the gated registers | S9 | 5b57764 |
+| Port-register skew | 44.4 ps | engine 33.2, Jones 30.8, top 16.7 ps | S9 | 5b57764 |
+| Clock-pin slew at TT | 60 ps | engine 26.2, Jones 27.8, top 25.5 ps | S9 | 5b57764 |
+| Data slew | 320 ps | no pin over at any level (`signoff` electrical) | S9 | 5b57764 |
+| Static IR drop | 1% per partition, 2% top | engine 0.48%, Jones 0.48%, top 1.81% VDD and 1.53% VSS at 258.2 mW | S9 | 5b57764 |
+| Hold buffers | under 10% of cell area | engine 7.9%, Jones 7.1%, top 7.4% | S9, cell_mix.py | 5b57764 |
+| SLVT cells | at most 25% | engine 16.5%, Jones 16.0%, top 10.5% | S9, cell_mix.py | 5b57764 |
+| Insertion delay, flat | at most 595 ps | 497.4 ps at SS, 307.1 ps at FF | S9, flat_timing.py | 5b57764 |
+| Skew across both levels | at most 100 ps | 86.2 ps at SS, 63.4 ps at FF, late against late (82.4 and 58.8 early) | S9, flat_timing.py | 5b57764 |
+| Boundary bits, flat | hold and setup met | every partition pin met at SS and FF | S9, flat_timing.py | 5b57764 |
+| Gated and free registers of a top region | within the port window | mean latencies within 12.1 ps at SS and 2.1 ps at FF; every gate in its own region | S9, make clock-groups | 5b57764 |
+| Scan chains | every chain shifts | all 13 chains at the top (153 to 1,757 flops) and both chains of each partition shift on the routed netlists | S9, scan_shift.py | 5b57764 |
+| Partition channels | at most 12 um | 11.9 um; the check fails on a 13 um channel | S9, check_floorplan.py | 5b57764 |
+| DRC, LVS | `signoff` | DRC and LVS pass at every level (no marker beyond a stock block's). The kit has no antenna rules and no LVS deck: `signoff`'s LVS traces the GDS's metal and vias to the cells' pins and extracts no device, and at the top it does not look inside the partitions. The flow's `make lvs` fails as installed and is not used | S9 | 5b57764 |
+| Outline | frozen, 2:1 | 369.90 x 184.95 um (68,413 um2); engine 112.51 x 76.43, Jones unit 100.42 x 172.35 um | S9 | 5b57764 |
+| Engine cells | about 22,000 | 23,962 | S9 synthesis | d65be73 |
+| Jones unit cells | about 20,000 | 33,045 | S9 synthesis | d65be73 |
+| Top cells (own) | about 11,000 | 9,574 | S9 synthesis | d65be73 |
+| All levels | about 119,000 | 127,927 (4 engines) | S9 synthesis | d65be73 |
 
 The partition latency table is in `doc/latency_table.rst`, generated by
-`make latency-table` in run S5, and section 12.3 of the specification
+`make latency-table` in run S9, and section 12.3 of the specification
 includes it. The port budgets are in `doc/budgets.rst`, generated by
 `make budgets`.
+
+## Release 2.2
+
+Release 2.2 is run S9 (`runs/s9_release.rst`). It holds the gated top of
+release 2.1 and the repairs listed under "Status", with these changes to
+the flow:
+
+- the top's registers that capture a path from a partition carry 22 ps of
+  hold uncertainty in the repairs after the tree and after global routing,
+  so that boundary paths keep their hold through routing (S7 missed by 3.5
+  ps there; in S9 every partition pin met hold in flat timing by 38.9 ps or
+  more);
+- the flow repairs hold on `scan_en`'s paths to the clock gates, which
+  shift mode now times;
+- the ECO counts the violations that a round's detailed route leaves, and
+  never keeps such a round over a clean database.
+
+To rebuild it, clone the repository, check out `8cf78a6` or a later commit
+that changes records only, link `build/` to an empty folder, run `make
+signoff`, then `make handoff` for the views (S9's views and their sums are
+in `runs/s9_handoff_manifest.txt`). Such a clean run of the final commit
+was not made (see "Status").
 
 ## Release 2.0.1
 
@@ -128,17 +160,12 @@ not signed off.
 
 ## Release 2.1 (not signed off)
 
-Release 2.1 gates the top's registers. What it has shown so far, against
-release 2.0.1, is in `runs/t4_top_gating.rst` and `runs/s7_release.rst`:
-the top's cells fall from 15,942 to 9,543 after synthesis and its enable
-multiplexers from 3,260 to 110 (run U1, `doc/top_units.rst`), 40 gates
-clock 3,150 registers each within its own region, every region's gated and
-free registers lie within 8 ps of each other at SS after the tree (run T4),
-and hold repair after the tree takes 1,076 buffers against 2,207. Its RTL
-change is proven equal to release 2.0.1 (`make top-equiv`), and the locked
-bench, coverage and mutants pass on it. Power, the sign-off margins,
-insertion and skew across both levels, port-register skew, IR drop and the
-hand-off views of the gated top are not measured yet.
+Release 2.1 gated the top's registers (`runs/t4_top_gating.rst`): the
+top's cells fall from 15,942 to 9,543 after synthesis and its enable
+multiplexers from 3,260 to 110 (run U1, `doc/top_units.rst`), and 40 gates
+clock 3,150 registers, each within its own region. Its release runs S7 and
+S8 gave the top no final database (`runs/s7_release.rst`), so it was never
+signed off. Release 2.2 carries it to sign-off.
 
 ## RTL freeze
 
@@ -221,49 +248,54 @@ that must fail on a planted fault (`--selftest`).
 
 ## Open
 
-Nothing is open in `signoff/pending`. What is still weak, from runs S4 to
-S6, D1 and T4 to T6 and the records:
+`signoff/pending` holds one row: no clean `make signoff` of the final commit
+has run (see "Status"). What is still weak, from runs S4 to S9, D1, T4 to
+T6 and the records:
 
-- Run S6, a second clean run of release 2.0.1 on another machine, repeated
-  S5's figures at every step, the detailed route, the ECO rounds and the top
-  included (`runs/s6_repeat.rst`). Its hand-off GDS and SPEF differed from
-  S5's in their sums, with equal sizes, and carry their time of writing; they
-  were not compared byte for byte, so that the dates are their only
-  difference was not shown. The hand-off now writes both with a fixed date.
+- S9's top ECO stage, sign-off and hand-off were run again by hand on its
+  databases after fixes that changed no layout input before them. That a
+  clean run of the final commit gives the same databases rests on the flow
+  repeating exactly (runs S6, D1, D2) and was not shown for this commit.
+- The top's routed hold is +4.9 ps in the flow's view, below the ECO's own
+  5 ps bar, and +3.7 ps at sign-off (a `vis_ready` port path at FF). Every
+  ECO round on the gated top (S7, S8, S9) stopped on DRT-1231 at a drain or
+  load FIFO pin next to its new cells, and the route after clearing that
+  net either did not finish or left 348 spacing violations, which S9's ECO
+  now rejects. The cause of the lost access points was not found.
 - Every ECO round routes the whole design again, because the detailed router
   has no mode that keeps the other nets' wires. Holding them as special nets
   was tried on the kit's `gcd` example: the router crashed writing pin access
   points (`drt::io::Writer::updateDbAccessPoints`), and with `-no_pin_access`
-  it left nets unrouted. A round therefore costs a whole detailed route.
-- A round that is not better than the kept database now ends the ECO, since
-  the next round would start from the same database and repeat it.
-- The gated top's routed hold misses by 3.5 ps on the Jones unit's
-  `bcast_tag` into station 1, after 8 ps at global routing (run S7). The
-  top's 8 ps hold margin after the tree, which the gates' direct register
-  paths call for, leaves too little for the routing drop on boundary paths;
-  a margin of its own for boundary endpoints was not made. The ECO round that
-  then runs reroutes the whole top and stopped on DRT-1231 three times in S7
-  and S8, and each retry costs a whole route.
+  it left nets unrouted.
+- The boundary hold uncertainty raised the top's hold buffers after the tree
+  from 1,076 to 1,919; the top's hold buffers are 7.4% of its cell area.
+- The bench's background ring checker lets the word sampled at R0 + 4 go
+  unanswered, so the `resets` and `sweep` tests would miss a dropped word
+  there (`ring_reset_status` checks those answers itself). The ring resets
+  of `ring_reset_status` change only at `ring_clk` falling edges, so a reset
+  synchronizer that resolves one edge late is not exercised, and only an idle
+  core's STATUS is checked exactly.
+- A ring reset alone at power-up would leave the ring node's handshake
+  unknown, since only the core reset clears it now; the specification
+  requires both resets at power-up.
 - The top's clock gates have no unit test of their own beyond the formal
   proof of the gated logic (`make top-equiv`), which does not cover the
-  library cell, its timing or the SE connection at scan.
-- Why the ECO of S4 added no hold buffer at the Jones unit's macro
-  write-data pin was not found; S5's routed pins have +11.4 ps or more.
+  library cell, its timing or the SE connection at scan. Shift-mode timing
+  of `scan_en` to the gates is signed off; its value during shift is not
+  simulated beyond the scan shift check.
 - The Jones unit's worst setup path is the beam interpolator's weight
-  multiplier in S4, D1 and S5. S5 closes it at +13.1 ps with the repair
-  margins; a copy of `point_weight` for each lane, placed by its lane, would
-  remove the cause and was not made.
-- The Jones unit's hold is +3.2 ps at FF in S5, just above its 3 ps bar
-  (the `table_write_valid` port to its register).
-- Flat skew and the top's IR drop stay close to their limits (figures in the
-  targets table).
+  multiplier (S4, D1, S5); a copy of `point_weight` for each lane, placed by
+  its lane, would remove the cause and was not made. Its hold is +5.3 ps at
+  FF in S9 (+3.2 ps in S5).
+- Flat skew (86.2 ps against 100) and the top's IR drop (1.81% against 2%)
+  stay close to their limits.
 - Mutant survivors stay listed as weaknesses of the bench
-  (`runs/b1_function.rst`), with the control survivor of S4 and M2
-  (`rtl/load_unit.sv:154`), which no output can see.
-- The Jones unit is 65% above its planned 20,000 cells, and all levels 22%
-  above 119,000; the engine netlist grew by 819 cells with the range-check
-  change, for a cause not looked into.
+  (`runs/b1_function.rst`), with the engine's control survivors and the
+  control survivor of S4 and M2 (`rtl/load_unit.sv:154`), which no output
+  can see.
+- The Jones unit is 65% above its planned 20,000 cells, and all levels 8%
+  above 119,000.
 - `signoff`'s LVS traces metal and vias to the cells' pins (the kit has no
-  LVS deck) and does not look inside the partitions at the top. In S5 the
-  clone had no locked files beside it, so `signoff`'s lock check was not
-  applicable there; it passed at every level in the project checkout.
+  LVS deck) and does not look inside the partitions at the top.
+- The S6 record rests on the figures reported with that run, and its count
+  of 25 of 29 views does not add up.
