@@ -200,8 +200,10 @@ ASAP7 platform (`$FLOW_HOME`, default `/opt/orfs/flow`), OpenROAD, Yosys with
 The test command is `make ci` (called by `.ci/run`). It checks the generated
 cases against their generator, lints the RTL, runs the bench, coverage and
 mutants at each level, measures the fixed latencies and the reset state, takes
-the baseline engine through global placement with its constraint, supply and
-floorplan checks (each seen to fail on a planted fault by `ci-selftest`),
+the baseline engine through global placement with its constraint check in
+both modes (unmatched names and unconstrained endpoints), supply and
+floorplan checks (each seen to fail on a planted fault by `ci-selftest`,
+the shift-mode check with `scan_en` held at its port),
 builds the engine a second time through global placement and compares every
 stage result with the first (`scripts/compare_builds.py`, whose self-test
 plants a changed byte), and runs `signoff --early` on every level.
