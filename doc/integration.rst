@@ -82,8 +82,8 @@ the ``core_clk`` pin at SS (Specification, section 12). The Liberty views are
 written with propagated clocks and no source latency, so their arcs count from
 the pin and include the block's insertion delay, and the chip's clock tree
 balances against the latency that they carry. The insertion delay of the routed
-block at SS and FF is recorded with each run in ``runs/`` (release run S5,
-496.9 ps at SS and 306.1 ps at FF, in ``runs/s5_release.rst``, measured by
+block at SS and FF is recorded with each run in ``runs/`` (release run S9,
+497.4 ps at SS and 307.1 ps at FF, in ``runs/s9_release.rst``, measured by
 ``scripts/flat_timing.py``), and the
 pin-to-sink latency of each partition in ``doc/latency_table.rst``. Clock
 gates at every level sit inside the block's tree and are counted in that
@@ -103,7 +103,8 @@ north edge and may be driven without a relation to any clock. Each is
 synchronized by two flops in its own clock, and its paths from the pin are
 bounded by one core period instead of being timed. The chip's reset controller
 must hold each low for at least the length below, with both clocks running. The
-derivation is given in the Specification, section 10.2.
+derivation is given in the Specification, section 10.2. At power-up both
+resets must be applied.
 
 ==============  ======================  ===========================================
 Reset           Minimum low time        Set by
@@ -177,10 +178,11 @@ given by the stitched netlist of each level, and the lengths of the routed
 chains are listed in the Specification, section 11. Every scan flop inverts, so
 the polarity of a chain follows from its length and the buffers on it.
 
-``scan_en`` is held low in functional mode and high in shift mode, and neither
-mode times it. The test controller must therefore change it only while the
-clocks are stopped, or early enough for it to settle at every scan flop and
-clock gate before the next edge. The block gives no figure for that delay.
+In shift mode ``scan_en`` is timed to the clock gates' SE pins, as an input at
+the delay that the port budgets give. Its paths to the scan flops are timed in
+neither mode, so the test controller must change it only while the clocks are
+stopped, or early enough for it to settle at every scan flop before the next
+edge.
 
 
 8 Hand-off views

@@ -1142,8 +1142,8 @@ Static IR drop                                     1% per partition, 2% top    `
 =================================================  ==========================  ===================================
 
 The figures of the routed design are kept with the run records, each with the
-run that made it. Flat timing of the release run S5 gave 496.9 ps of insertion
-delay and 86.8 ps of skew at SS (306.1 ps and 63.9 ps at FF), and met hold and
+run that made it. Flat timing of the release run S9 gave 497.4 ps of insertion
+delay and 86.2 ps of skew at SS (307.1 ps and 63.4 ps at FF), and met hold and
 setup on every boundary bit at SS and FF (S3: 85.4 and 63.1 ps of skew). Run T1, with one stock tree at the
 top, had given 589.6 ps and 177.4 ps.
 

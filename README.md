@@ -20,8 +20,10 @@ the spine (broadcast stations and drain).
 
 ## Status
 
-The design is **signed off** at its targets in release 2.2, run S9
-(`runs/s9_release.rst`), with the lock check applied at every level:
+Release 2.2 passed the sign-off command, with the lock check applied, and
+the project's own checks at every level on the databases of run S9
+(`runs/s9_release.rst`). It is **not signed off** until one clean `make
+signoff` of its commit passes:
 
 ```
 SIGNOFF PASS baseline_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -165,7 +167,7 @@ top's cells fall from 15,942 to 9,543 after synthesis and its enable
 multiplexers from 3,260 to 110 (run U1, `doc/top_units.rst`), and 40 gates
 clock 3,150 registers, each within its own region. Its release runs S7 and
 S8 gave the top no final database (`runs/s7_release.rst`), so it was never
-signed off. Release 2.2 carries it to sign-off.
+signed off. Release 2.2 carries it through the sign-off command (run S9).
 
 ## RTL freeze
 
@@ -278,12 +280,12 @@ T6 and the records:
   synchronizer that resolves one edge late is not exercised, and only an idle
   core's STATUS is checked exactly.
 - A ring reset alone at power-up would leave the ring node's handshake
-  unknown, since only the core reset clears it now; the specification
-  requires both resets at power-up.
+  unknown, since only the core reset clears it now; the integration notes
+  (section 5) require both resets at power-up.
 - The top's clock gates have no unit test of their own beyond the formal
   proof of the gated logic (`make top-equiv`), which does not cover the
   library cell, its timing or the SE connection at scan. Shift-mode timing
-  of `scan_en` to the gates is signed off; its value during shift is not
+  of `scan_en` to the gates passed the sign-off command in S9; its value during shift is not
   simulated beyond the scan shift check.
 - The Jones unit's worst setup path is the beam interpolator's weight
   multiplier (S4, D1, S5); a copy of `point_weight` for each lane, placed by
