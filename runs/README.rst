@@ -63,6 +63,9 @@ S7   visibility_predictor  routed   +24.5     0         -3.5    0         n/a  9
 S9   baseline_engine       signoff  +13.7     0         +9.5    0         0    23,962  4,422
 S9   jones_unit            signoff  +11.5     0         +5.3    0         0    33,045  8,965
 S9   visibility_predictor  signoff  +38.0     0         +3.7    0         0    9,574   n/a
+S10  baseline_engine       signoff  +13.7     0         +9.5    0         0    23,962  4,422
+S10  jones_unit            signoff  +11.5     0         +5.3    0         0    33,045  8,965
+S10  visibility_predictor  signoff  +38.0     0         +3.7    0         0    9,574   n/a
 ===  ====================  =======  ========  ========  ======  ========  ===  ======  ==========
 
 Cells and area are those of synthesis (``synth_stat.txt``), macros included in
@@ -92,6 +95,8 @@ the area. The records:
 - ``s7_release.rst``: S7, ``make signoff`` from a clean checkout of the gated top (``4a4751e``): partitions SIGNOFF PASS, the top without a final database after DRT-1231 in its ECO round; S8, the ECO again on S7's routed top, not finished.
 - ``s9_release.rst``: release run S9 (release 2.2), ``make signoff`` from a clean checkout of ``d65be73`` with the ring-reset, shift-mode and channel repairs: SIGNOFF PASS at every level, after the top's ECO stage, sign-off and hand-off were run again by hand on its databases.
 - ``s9_handoff_manifest.txt``: views handed off from S9, with their sums.
+- ``s10_release.rst``: release run S10 (release 2.2), one unattended ``make signoff`` from a clean checkout of ``0deceef``: SIGNOFF PASS at every level, every own check passed, every stage result and view equal to S9's.
+- ``s10_handoff_manifest.txt``: views handed off from S10, with their sums.
 - ``t4_top_gating.rst``: T4 to T6, the top with clock gates through global routing; the RTL change and its proofs, hold repair stopped at its buffer limit (T4), chains by gate and the top's hold margin (T5, T6), run U1 (cells by unit).
 
 The pictures in ``pictures/`` are drawn by ``scripts/layout_picture.py``

@@ -203,7 +203,8 @@ Open
   above, and the hand-off after the reader's fix. A clean run of the final
   commit from an empty build was not made. The changes after ``d65be73``
   touch the ECO's choice of database, the top's shift SDC and the budget
-  reader, so such a run should give S9's databases, which was not shown.
+  reader, so such a run should give S9's databases, which was not shown
+  here; run S10 later showed it (``s10_release.rst``).
 - The top's routed hold is +4.9 ps in the flow's view, below the ECO's own
   5 ps bar, and +3.7 ps at sign-off. Every ECO round on the gated top so far
   (S7, S8, S9) stopped on DRT-1231 at a drain FIFO or load FIFO pin, and
@@ -217,5 +218,5 @@ Open
   one edge late is not exercised, and only an idle core's STATUS is checked
   exactly.
 - A ring reset alone at power-up would leave the ring node's handshake
-  unknown, since only the core reset clears it. The specification requires
-  both resets at power-up.
+  unknown, since only the core reset clears it. The integration notes
+  (section 5) require both resets at power-up.
