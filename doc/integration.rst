@@ -102,9 +102,9 @@ covered.
 north edge and may be driven without a relation to any clock. Each is
 synchronized by two flops in its own clock, and its paths from the pin are
 bounded by one core period instead of being timed. The chip's reset controller
-must hold each low for at least the length below, with both clocks running. The
-derivation is given in the Specification, section 10.2. At power-up both
-resets must be applied.
+must hold each low for at least the length below, with both clocks running. At
+power-up both resets must be applied. The derivation is given in the
+Specification, section 10.2.
 
 ==============  ======================  ===========================================
 Reset           Minimum low time        Set by
