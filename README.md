@@ -130,7 +130,7 @@ the flow:
   never keeps such a round over a clean database.
 
 To rebuild it, clone the repository, check out `0deceef` or a later commit
-that changes records only, link `build/` to an empty folder, run `make
+that changes records and docs only, link `build/` to an empty folder, run `make
 signoff`, then `make handoff` for the views. Run S10 did so (3 h 01 min on
 15 cores); its views and their sums are in `runs/s10_handoff_manifest.txt`.
 
