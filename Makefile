@@ -56,6 +56,13 @@ top-units:
 xcheck:
 	python3 scripts/reset_xcheck.py
 
+# The baseline engine alone at COMPLEX_MULTIPLIERS 2, 3 and 4: beats,
+# saturation and cycles per source at its ports, and the self-test
+.PHONY: engine-rate
+engine-rate:
+	python3 scripts/engine_rate.py
+	python3 scripts/engine_rate.py --selftest
+
 # Formal equivalence of the surviving mutants, one solver at a time
 mutant-equiv:
 	python3 scripts/mutant_equiv.py
@@ -259,7 +266,7 @@ ci:
 	$(MAKE) check-cases lint
 	$(MAKE) -j 3 bench
 	signoff run signoff/visibility_predictor.toml -j 4 --only coverage --out $(BUILD)/signoff/coverage
-	$(MAKE) latency xcheck
+	$(MAKE) latency xcheck engine-rate
 	$(MAKE) -j 3 mutants
 	$(FLOW) ci-place
 	$(FLOW) ci-selftest

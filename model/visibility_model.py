@@ -253,11 +253,7 @@ class VisibilityPredictor:
 
     def run(self, sources, class_map):
         snapshot = Snapshot(sources, class_map)
-        p_index = np.array([p for p, _ in BASELINES])
-        q_index = np.array([q for _, q in BASELINES])
         accumulator = np.zeros((len(BASELINES), 2, 2, 2), dtype=np.int64)
-        low = -(1 << 23)
-        high = (1 << 23) - 1
         engine_of = np.arange(len(BASELINES)) // BASELINES_PER_ENGINE
 
         for s in range(sources):
@@ -265,28 +261,49 @@ class VisibilityPredictor:
             j_words, jc_words, exponent = self.source_jones(s, class_map, result)
             snapshot.jones_saturation |= result.saturated
 
-            # T[r][c] = sum_k JC_p[r][k] * conj(J_q[c][k])
-            jc_re = jc_words[..., 0]
-            jc_im = jc_words[..., 1]
-            j_re = j_words[..., 0]
-            j_im = j_words[..., 1]
-            t_re = (np.einsum("prk,qck->pqrc", jc_re, j_re)
-                    + np.einsum("prk,qck->pqrc", jc_im, j_im))
-            t_im = (np.einsum("prk,qck->pqrc", jc_im, j_re)
-                    - np.einsum("prk,qck->pqrc", jc_re, j_im))
-            term = np.stack([t_re[p_index, q_index], t_im[p_index, q_index]], axis=-1)
-
-            if exponent:
-                term = (term + (1 << (exponent - 1))) >> exponent
-
-            total = term if s == 0 else accumulator + term
-            clamped = (total < low) | (total > high)
-            for e in np.unique(engine_of[clamped.reshape(len(BASELINES), -1).any(axis=1)]):
+            term = source_terms(j_words, jc_words, exponent)
+            accumulator, clamped = accumulate(accumulator, term, s == 0)
+            for e in np.unique(engine_of[clamped]):
                 snapshot.engine_saturation[int(e)] = True
-            accumulator = np.clip(total, low, high)
 
         snapshot.beats = visibility_beats(accumulator)
         return snapshot
+
+
+# ------------------------------------------------------------------
+# Baseline engines
+# ------------------------------------------------------------------
+
+def source_terms(j_words, jc_words, exponent):
+    """Terms of one source for all baselines, scaled by its exponent.
+
+    j_words and jc_words are [station, r, c, (re, im)]; the result is
+    [baseline, r, c, (re, im)] with T[r][c] = sum_k JC_p[r][k] * conj(J_q[c][k]).
+    """
+    p_index = np.array([p for p, _ in BASELINES])
+    q_index = np.array([q for _, q in BASELINES])
+    jc_re = jc_words[..., 0]
+    jc_im = jc_words[..., 1]
+    j_re = j_words[..., 0]
+    j_im = j_words[..., 1]
+    t_re = (np.einsum("prk,qck->pqrc", jc_re, j_re)
+            + np.einsum("prk,qck->pqrc", jc_im, j_im))
+    t_im = (np.einsum("prk,qck->pqrc", jc_im, j_re)
+            - np.einsum("prk,qck->pqrc", jc_re, j_im))
+    term = np.stack([t_re[p_index, q_index], t_im[p_index, q_index]], axis=-1)
+    if exponent:
+        term = (term + (1 << (exponent - 1))) >> exponent
+    return term
+
+
+def accumulate(accumulator, term, first):
+    """24-bit saturating update; returns the new accumulator and, per
+    baseline, whether any of its eight values was clamped."""
+    low = -(1 << 23)
+    high = (1 << 23) - 1
+    total = term if first else accumulator + term
+    clamped = (total < low) | (total > high)
+    return np.clip(total, low, high), clamped.reshape(len(total), -1).any(axis=1)
 
 
 def jones_beam_checked(model, c, u, v, result):
@@ -299,8 +316,9 @@ def jones_beam_checked(model, c, u, v, result):
 
 
 def visibility_beats(accumulator):
+    """Two beats for each baseline of the accumulator array, in its order."""
     beats = []
-    for b in range(len(BASELINES)):
+    for b in range(len(accumulator)):
         a = [[[int(accumulator[b, r, c, n]) & 0xFFFFFF for n in range(2)]
               for c in range(2)] for r in range(2)]
         xx, xy = a[0][0], a[0][1]
