@@ -376,6 +376,15 @@ between two snapshots of different source counts in the workload run, and
 nor 496. The signoff bench check on the current RTL (run ``test=workload``)
 measured 372 cycles against the planned 372.
 
+The top level builds its engines at the default, and the sign-off bench
+overrides no parameter, so neither runs an engine at 2 or 4. The engine's own
+bench, ``tests/engine_rate_tb.sv`` (``make engine-rate``), builds the engine
+alone at each legal setting, feeds it random station words at one per cycle
+against the table credits, and checks every drained beat and the saturation
+flag against the model and the cycles per source against the table above,
+exactly. In run B2 it measured 496, 372 and 248 cycles per source at 2, 3 and
+4, and every beat and flag matched.
+
 
 9 Fixed latencies
 =================
@@ -1133,6 +1142,9 @@ Drain latency without back-pressure                at most 5 cycles            L
 Throughput                                         at most 496 cycles per      Testbench figures, workload run
                                                    source, and at most
                                                    124 x term interval
+Engine at COMPLEX_MULTIPLIERS 2, 3 and 4           124 x term interval         ``scripts/engine_rate.py``
+                                                   cycles per source, beats
+                                                   as the model gives
 Saturation, grid edges, zero sources               sections 2 and 6            Testbench runs
 Floorplan rules                                    sections 13 and 14          Floorplan check in CI
 Scan rules                                         section 11                  ``scripts/scan_shift.py``

@@ -75,6 +75,7 @@ the area. The records:
 - ``p2_operand_select.rst``: registered operand select, engine at -5.5 ps, top 1.91:1.
 - ``p3_outline.rst``: partitions sized for a 2:1 top, all levels within -45 ps.
 - ``b1_function.rst``: bench, coverage, mutants, latency and reset checks on the RTL.
+- ``b2_engine_rate.rst``: B2, the baseline engine alone at ``COMPLEX_MULTIPLIERS`` 2, 3 and 4, beats and cycles per source, and the check's self-test.
 - ``r1_first_route.rst``: first routed partitions; the memory clock fault found by sign-off.
 - ``r2_partitions.rst``: routed partitions with Booth multipliers and balanced memory clocks.
 - ``t0_top_clock.rst``: top-level clock tree, ring clock, track and outline trials.

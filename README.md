@@ -79,6 +79,7 @@ marked S9 again, unchanged (`runs/s10_release.rst`).
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Source cycles (term interval 3) | at most 496, at most 124 x interval | 372 (planned 372) | S9, bench test=workload | 5b57764 |
+| Engine alone at COMPLEX_MULTIPLIERS 2, 3, 4 | 124 x interval cycles per source, beats as the model | 496, 372, 248; every beat and saturation flag matched | B2, make engine-rate | cd94870 |
 | Broadcast latency | at most 5 cycles, equal in all engines | 4 in each engine | B1, measure_latency.py | 1b8c23d |
 | Drain latency | at most 5 cycles | 3 (beat 0), 4 (beat 1) | B1, measure_latency.py | 1b8c23d |
 | STATUS after a ring reset | at most 9 ring_clk cycles old from R0 + 4 | every read at R0 + 4 to R0 + 7 and later exact, 36 resets a seed | S9, bench test=ring_reset_status | 5b57764 |
@@ -130,7 +131,9 @@ the flow:
   never keeps such a round over a clean database.
 
 To rebuild it, clone the repository, check out `0deceef` or a later commit
-that changes records and docs only, link `build/` to an empty folder, run `make
+(later ones leave the RTL, constraints and flow as they are and change
+records, docs, the model's functions (its cases are unchanged) and the
+project's own benches), link `build/` to an empty folder, run `make
 signoff`, then `make handoff` for the views. Run S10 did so (3 h 01 min on
 15 cores); its views and their sums are in `runs/s10_handoff_manifest.txt`.
 
@@ -204,7 +207,9 @@ ASAP7 platform (`$FLOW_HOME`, default `/opt/orfs/flow`), OpenROAD, Yosys with
 
 The test command is `make ci` (called by `.ci/run`). It checks the generated
 cases against their generator, lints the RTL, runs the bench, coverage and
-mutants at each level, measures the fixed latencies and the reset state, takes
+mutants at each level, measures the fixed latencies and the reset state, runs
+the baseline engine alone at `COMPLEX_MULTIPLIERS` 2, 3 and 4 (`make
+engine-rate`, whose self-test plants a wrong term interval), takes
 the baseline engine through global placement with its constraint check in
 both modes (unmatched names and unconstrained endpoints), supply and
 floorplan checks (each seen to fail on a planted fault by `ci-selftest`,
@@ -220,6 +225,7 @@ plants a changed byte), and runs `signoff --early` on every level.
 | `make route` | every level to GDS: the partitions side by side with their views, then the top |
 | `make signoff` | `make route`, then the whole `signoff` run at every level and the project's own checks |
 | `make scan-shift-LEVEL` | scan shift simulation through every chain of a routed level |
+| `make engine-rate` | the baseline engine alone at `COMPLEX_MULTIPLIERS` 2, 3 and 4: every beat, the saturation flag and the cycles per source, and the self-test |
 | `make xcheck-netlist` | four-state reset simulation on the routed netlists |
 | `make flat-timing` | flat insertion delay, skew and boundary timing at SS and FF |
 | `make cell-mix` | hold-buffer area and SLVT share of the routed levels |
@@ -244,7 +250,7 @@ that must fail on a planted fault (`--selftest`).
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/memories/` holds the macro models for simulation |
-| `tb/`, `tests/` | top-level bench, latency and reset benches, generated cases, planted faults |
+| `tb/`, `tests/` | top-level bench, engine, latency and reset benches, generated cases, planted faults |
 | `model/` | bit-exact Python reference model and case generator |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations and hook scripts by level |
@@ -295,6 +301,12 @@ T4 to T6 and the records:
   (`runs/b1_function.rst`), with the engine's control survivors and the
   control survivor of S4 and M2 (`rtl/load_unit.sv:154`), which no output
   can see.
+- `COMPLEX_MULTIPLIERS` 2 and 4 are run only by the engine bench on the
+  RTL (run B2): it sends no empty-snapshot marker, no broadcast gaps and no
+  overlap of a snapshot with the previous drain, and no gate-level run,
+  coverage or mutant check is made at 2 or 4. The sign-off's mutants are
+  drawn at the default of 3, where a fault that shows only at 2 or 4 is
+  invisible to the top-level bench.
 - The Jones unit is 65% above its planned 20,000 cells, and all levels 8%
   above 119,000.
 - `signoff`'s LVS traces metal and vias to the cells' pins (the kit has no
